@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import random
 import sys
@@ -8,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from vdi_model import (  # noqa: E402
     ABANDONED, CENTER, DROPPED, FRAME_COUNT, FRAME_WORDS, ID, IGNORED, MASK_BASE, OUTSIDE, PARAMS,
     RING_WIDTH, STATUS, STRAY_WORDS, TRACK_GAIN, TRACK_MIN, TRACK_RINGS, WINDOW, Command, End,
-    Frame, Note, OutReady, Simulation, center_word, format_expect, gain_word, geometry_table,
+    TAN_22_5, Frame, Note, OutReady, Simulation, center_word, format_expect, gain_word, geometry_table,
     mask_rings_address, mask_segments_address, read_expect, read_stim, register_name, rings_word)
 
 PERIOD = 8892
@@ -308,7 +309,66 @@ def geometry(case):
         start = frame.cycle + PERIOD
         case.note(start, f"center ({cx}, {cy}), ring width {width}")
         frame = case.frame(start, cx, cy, 600, 800 + 100 * k, 30, 62 + k, 63)
+
+    case.write(frame.cycle + 3000, RING_WIDTH, 7)
+    for k, (cx, cy) in enumerate(tie_centers()):
+        case.write(frame.cycle + 3100, CENTER, center_word(cx, cy))
+        start = frame.cycle + PERIOD
+        case.note(start, f"center ({cx}, {cy}), ring width 8, flat field with pixels next to the tangent ties")
+        frame = case.frame(start, -4096, -4096, 0, 0, 100, 70 + k, 15)
     case.reads(frame.last + 1300, [RING_WIDTH, CENTER])
+
+
+# SEGMENT TIES
+# A pair (small, large) with |small * 65536 - large * T| below large lies so close to the
+# 22.5 degree line that T - 1 or T + 1 would move it. Such pixels are placed on both lines
+# in all four quadrants. Note that the 16 low bits of large * T never decide a segment,
+# because small * 65536 has none.
+def tangent_ties():
+    ties = []
+    for large in range(1, 1024):
+        small = (large * TAN_22_5 + 32768) >> 16
+        gap = small * 65536 - large * TAN_22_5
+        if abs(gap) < large and math.isqrt(small * small + large * large) < 1024:
+            ties.append((small, large, gap))
+    return ties
+
+
+def tie_placements(small, large):
+    # (quadrant, line) and (X, Y) with X = dx and Y = -dy; line 0 is the 22.5 degree line
+    return [((0, 0), (large, small)), ((1, 0), (-small, large)), ((2, 0), (-large, -small)),
+            ((3, 0), (small, -large)), ((0, 1), (small, large)), ((1, 1), (-large, small)),
+            ((2, 1), (-small, -large)), ((3, 1), (large, -small))]
+
+
+def tie_units(cx, cy, targets):
+    units = set()
+    for (quadrant, line), x, y, side in targets:
+        column, column_rest = divmod(x - 2 + cx, 4)
+        row, row_rest = divmod(cy - 2 - y, 4)
+        if column_rest == 0 and row_rest == 0 and 0 <= column < 256 and 0 <= row < 256:
+            lane = column % 8
+            units.add(("quadrant", lane, quadrant, line))
+            units.add(("side", lane, line, side))
+    return units
+
+
+# Centers are picked greedily from a fixed random sample until every lane has a tie pixel
+# on each line in each quadrant, and one on each side of each line.
+def tie_centers(samples=12000):
+    targets = [(placement, x, y, gap > 0) for small, large, gap in tangent_ties()
+               for placement, (x, y) in tie_placements(small, large)]
+    rng = random.Random(225)
+    candidates = [(rng.randrange(1024), rng.randrange(1024)) for _ in range(samples)]
+    reach = {center: tie_units(*center, targets) for center in candidates}
+    wanted = set().union(*reach.values())
+    centers = []
+    covered = set()
+    while covered != wanted:
+        best = max(candidates, key=lambda center: len(reach[center] - covered))
+        covered |= reach[best]
+        centers.append(best)
+    return centers
 
 
 # WINDOW

@@ -82,6 +82,41 @@ class Geometry(unittest.TestCase):
         self.assertLessEqual(max(counts), 4095)
 
 
+class GeometryCase(unittest.TestCase):
+    def moved_by_tangent(self, frames):
+        moved = set()
+        for cx, cy, width, counts in frames:
+            for row in range(256):
+                y = cy - 4 * row - 2
+                for column in range(256):
+                    x = 4 * column + 2 - cx
+                    if counts[row * 256 + column] == 0 or (x == 0 and y == 0):
+                        continue
+                    if vdi.ring_of(math.isqrt(x * x + y * y), width) >= vdi.RINGS:
+                        continue
+                    u, v = max(abs(x), abs(y)), min(abs(x), abs(y))
+                    if abs(v * 65536 - u * vdi.TAN_22_5) >= u:
+                        continue
+                    line = 0 if (abs(y) < abs(x)) == (x * y >= 0) else 1
+                    for step in (-1, 1):
+                        vdi.TAN_22_5 += step
+                        changed = vdi.segment(x, y)
+                        vdi.TAN_22_5 -= step
+                        if changed != vdi.segment(x, y):
+                            moved.add((column % 8, line, step))
+        return moved
+
+    def test_tangent_ties_in_every_lane(self):
+        sys.path.insert(0, HERE)
+        import gen_cases
+        case = gen_cases.Case("geometry", 8)
+        gen_cases.geometry(case)
+        frames = [(t.center[0], t.center[1], t.width, t.source.counts) for t in case.simulate().taken
+                  if t.kind == "normal"]
+        wanted = {(lane, line, step) for lane in range(8) for line in (0, 1) for step in (-1, 1)}
+        self.assertEqual(self.moved_by_tangent(frames), wanted)
+
+
 class Tracker(unittest.TestCase):
     def settings(self, cycle=100):
         return [vdi.Command(cycle, "W", vdi.TRACK_RINGS, vdi.rings_word(4, 5)),

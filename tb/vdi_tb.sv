@@ -5,6 +5,7 @@ module vdi_tb;
   // REGISTER MAP
   localparam logic [7:0] ADDR_ID          = 8'h00;
   localparam logic [7:0] ADDR_PARAMS      = 8'h01;
+  localparam logic [7:0] ADDR_STATUS      = 8'h02;
   localparam logic [7:0] ADDR_FRAME_COUNT = 8'h03;
   localparam logic [7:0] ADDR_CENTER      = 8'h04;
   localparam logic [7:0] ADDR_RING_WIDTH  = 8'h05;
@@ -70,6 +71,8 @@ module vdi_tb;
     logic [12:0]       track_rings;
     logic [27:0]       track_min;
     logic [12:0]       window_length;
+    frame_t            source;
+    logic [3:0]        ring_width;
   } record_expectation_t;
 
   // RECORD STATE
@@ -95,6 +98,8 @@ module vdi_tb;
   logic        cmd_valid = 1'b0;
   logic        cmd_ready;
   logic [15:0] cmd_data = '0;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
   logic [12:0] scan_out;
 
   vdi dut (
@@ -114,8 +119,8 @@ module vdi_tb;
     .cmd_valid (cmd_valid),
     .cmd_ready (cmd_ready),
     .cmd_data  (cmd_data),
-    .scan_en   (1'b0),
-    .scan_mode (1'b0),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
     .scan_in   (13'd0),
     .scan_out  (scan_out)
   );
@@ -252,6 +257,69 @@ module vdi_tb;
     return total;
   endfunction
 
+  // GEOMETRY
+  localparam longint TANGENT = 27146;
+
+  function automatic longint integer_root(longint value);
+    longint root;
+    root = longint'($sqrt(real'(value)));
+    while (root * root > value)
+      root--;
+    while ((root + 1) * (root + 1) <= value)
+      root++;
+    return root;
+  endfunction
+
+  // Bin 512 stands for the outside sum.
+  function automatic int pixel_bin(int row, int column, logic [31:0] center, int width);
+    longint x;
+    longint y;
+    longint u;
+    longint v;
+    int     ring;
+    int     quadrant;
+    int     sub;
+    x = 4 * column + 2 - int'(center[9:0]);
+    y = int'(center[25:16]) - 4 * row - 2;
+    ring = int'(integer_root(x * x + y * y) / 4) / width;
+    if (ring >= 32)
+      return 512;
+    if (x == 0 && y == 0)
+      return 16 * ring;
+    if (x > 0 && y >= 0) begin
+      quadrant = 0;
+      u = x;
+      v = y;
+    end else if (x <= 0 && y > 0) begin
+      quadrant = 1;
+      u = y;
+      v = -x;
+    end else if (x < 0 && y <= 0) begin
+      quadrant = 2;
+      u = -x;
+      v = -y;
+    end else begin
+      quadrant = 3;
+      u = -y;
+      v = x;
+    end
+    if (v < u)
+      sub = (v * 65536 >= u * TANGENT) ? 1 : 0;
+    else
+      sub = (u * 65536 <= v * TANGENT) ? 3 : 2;
+    return 16 * ring + 4 * quadrant + sub;
+  endfunction
+
+  longint expected_bins[513];
+
+  task automatic compute_bins(frame_t f, logic [31:0] center, int width);
+    for (int b = 0; b < 513; b++)
+      expected_bins[b] = 0;
+    for (int row = 0; row < 256; row++)
+      for (int column = 0; column < 256; column++)
+        expected_bins[pixel_bin(row, column, center, width)] += longint'(pixel_count(f, row, column));
+  endtask
+
   task automatic drive_pixel_idle();
     pix_valid <= pixel_garbage && random_word() % 2 == 1;
     pix_frame <= 1'(random_word());
@@ -377,6 +445,7 @@ module vdi_tb;
   logic [33:0] stall_word = '0;
   bit          replies_to_queue = 1'b1;
   reply_t      reply_queue[$];
+  logic [31:0] header_log[$];
 
   always @(negedge rst_core_n) begin
     reset_since_edge = 1'b1;
@@ -414,6 +483,7 @@ module vdi_tb;
         cut_packets++;
       end
       packet_words.delete();
+      header_log.push_back(data);
       packet_open = 1'b1;
       packet_reset_seen = 1'b0;
       packet_length = int'(data[27:16]);
@@ -680,11 +750,14 @@ module vdi_tb;
     e.track_rings = register_shadow[ADDR_TRACK_RINGS][12:0];
     e.track_min = register_shadow[ADDR_TRACK_MIN][27:0];
     e.window_length = 13'(register_shadow[ADDR_WINDOW][11:0]) + 13'd1;
+    e.source = f;
+    e.ring_width = 4'(register_shadow[ADDR_RING_WIDTH][2:0]) + 4'd1;
     record_expectations.push_back(e);
   endtask
 
   // With TRACK_GAIN's gain at 0 the tracker never steps, so the new center, the held flag,
-  // the mask sums and the window sums all follow from the record's own bins.
+  // the mask sums and the window sums all follow from the record's own bins. The bins and
+  // the outside total are recomputed from the frame's pixels.
   task automatic check_record();
     record_expectation_t e;
     longint              bin;
@@ -696,6 +769,7 @@ module vdi_tb;
     bit                  held;
     logic [31:0]         word1;
     int                  ring;
+    int                  bin_errors;
     string               name;
 
     if (record_expectations.size() == 0) begin
@@ -744,6 +818,20 @@ module vdi_tb;
     end
     if (window_end)
       window_position = 0;
+
+    compute_bins(e.source, e.frame_center, int'(e.ring_width));
+    if (longint'(packet_words[3]) != expected_bins[512])
+      fail($sformatf("%s: outside total %0d, expected %0d", name, packet_words[3], expected_bins[512]));
+    bin_errors = 0;
+    for (int b = 0; b < 512; b++)
+      if (longint'(packet_words[4 + 2 * num_masks + b]) != expected_bins[b]) begin
+        bin_errors++;
+        if (bin_errors <= 8)
+          $display("%s: bin %0d holds %0d, expected %0d", name, b, packet_words[4 + 2 * num_masks + b],
+                   expected_bins[b]);
+      end
+    if (bin_errors > 0)
+      fail($sformatf("%s: %0d bins differ from the pixel model", name, bin_errors));
 
     held = annulus < longint'(e.track_min);
     word1 = {window_end, held, e.host_discard, 3'b000, e.new_center[25:0]};

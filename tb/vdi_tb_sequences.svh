@@ -1,6 +1,7 @@
   // SEQUENCE HELPERS
   localparam logic [31:0] TEST_CENTER  = 32'h01F0_0208;
   localparam logic [31:0] CENTER_SHIFT = 32'h1004_1004;   // both halves decode as a CENTER write header
+  localparam int          PASS_RESETS[4] = '{20, 300, 545, 630};   // cycles after the last word
 
   task automatic step();
     @(posedge clk_core);
@@ -163,6 +164,180 @@
       fail("the cut reply was not dropped by the next header");
   endtask
 
+  // RECORD PENDING
+  task automatic wait_cycle(longint target);
+    while (cycle < target)
+      step();
+  endtask
+
+  task automatic wait_record_words(int number, int words);
+    longint deadline;
+    deadline = cycle + 3 * FRAME_PERIOD;
+    do begin
+      step();
+      if (cycle > deadline)
+        fail($sformatf("record of frame %0d never reached %0d words", number, words));
+    end while (!(packet_open && packet_words[0][31:28] == 4'h1 && int'(packet_words[0][15:0]) == number
+                 && packet_words.size() >= words));
+  endtask
+
+  task automatic start_three_frames(int variant, output frame_t frames[3], output int first);
+    logic [31:0] count;
+    logic [31:0] center;
+    wait_records_done();
+    ready_mode = 2;
+    out_ready = 1'b1;
+    read_register(ADDR_FRAME_COUNT, count);
+    first = int'(count);
+    center = register_shadow[ADDR_CENTER];
+    frames[0] = bench_frame(next_frame_start(), variant);
+    for (int k = 1; k < 3; k++)
+      frames[k] = bench_frame(frames[k - 1].start + FRAME_PERIOD, variant + k);
+    for (int k = 0; k < 3; k++)
+      frame_queue.push_back(frames[k]);
+    expect_record(frames[0], first, center, center, 1'b0);
+    expect_record(frames[1], first + 1, center, center, 1'b0);
+  endtask
+
+  task automatic finish_three_frames(frame_t last, int first, logic [31:0] dropped, string when);
+    wait_frame_done();
+    repeat (1000) step();
+    if (!out_valid || out_ready)
+      fail($sformatf("%s: no record word waiting at the end of the last frame", when));
+    out_ready = 1'b1;
+    wait_records_done();
+    expect_register(ADDR_DROPPED, dropped + 1, {"DROPPED ", when});
+    expect_register(ADDR_FRAME_COUNT, 32'(first + 3), {"FRAME_COUNT ", when});
+  endtask
+
+  // The second record is loaded while the output still shows the last word of the first one
+  // with out_valid low, and out_ready falls after 100 of its words, so it is still pending
+  // when the third frame ends.
+  task automatic drop_behind_partial_record();
+    frame_t      frames[3];
+    int          first;
+    logic [31:0] dropped;
+    string       when;
+    when = "after a record stalled in its middle";
+    read_register(ADDR_DROPPED, dropped);
+    start_three_frames(50, frames, first);
+    wait_record_words(first + 1, 100);
+    out_ready = 1'b0;
+    finish_three_frames(frames[2], first, dropped, when);
+  endtask
+
+  // A reply waits at the output while the second record is loaded behind it. Only the two
+  // reply words are then taken, so the record is still pending when the third frame ends.
+  task automatic drop_behind_reply();
+    frame_t      frames[3];
+    int          first;
+    logic [31:0] dropped;
+    logic [31:0] value;
+    string       when;
+    when = "after a record queued behind a reply";
+    read_register(ADDR_DROPPED, dropped);
+    start_three_frames(53, frames, first);
+    wait_cycle(frames[1].start + FRAME_WORDS + 100);
+    out_ready = 1'b0;
+    request_read(ADDR_ID);
+    wait_cycle(frames[1].start + FRAME_WORDS + 800);
+    if (!(out_valid && out_first && out_data[31:28] == 4'h2))
+      fail($sformatf("%s: no reply waiting at the output", when));
+
+    out_ready = 1'b1;
+    step();
+    step();
+    out_ready = 1'b0;
+    if (!(out_valid && out_first && out_data[31:28] == 4'h1 && int'(out_data[15:0]) == first + 1))
+      fail($sformatf("%s: record header not waiting after the reply", when));
+    take_reply(ADDR_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("%s: ID reads 0x%08h", when, value));
+    finish_three_frames(frames[2], first, dropped, when);
+  endtask
+
+  // Four reads with out_ready low leave two replies in the output buffer, the third in the
+  // reply slot and the fourth in the command FIFO. The fourth then executes a fixed number
+  // of cycles after out_ready rises, which places it on any chosen cycle near the record load.
+  // Returns whether the fourth reply left before the record.
+  task automatic reply_against_record(longint offset, output bit reply_first);
+    frame_t      f;
+    logic [31:0] count;
+    logic [31:0] center;
+    int          record_index;
+    int          replies;
+    reply_t      reply;
+    wait_records_done();
+    ready_mode = 2;
+    out_ready = 1'b1;
+    read_register(ADDR_FRAME_COUNT, count);
+    center = register_shadow[ADDR_CENTER];
+    f = bench_frame(next_frame_start(), 60 + int'(offset % 7));
+    frame_queue.push_back(f);
+    expect_record(f, int'(count), center, center, 1'b0);
+
+    wait_cycle(f.start + 4000);
+    out_ready = 1'b0;
+    repeat (4)
+      request_read(ADDR_ID);
+    wait_frame_done();
+    header_log.delete();
+    wait_cycle(frame_end + offset);
+    out_ready = 1'b1;
+    wait_records_done();
+    repeat (20) step();
+
+    if (reply_queue.size() != 4)
+      fail($sformatf("%0d replies to four reads around the record load", reply_queue.size()));
+    while (reply_queue.size() > 0) begin
+      reply = reply_queue.pop_front();
+      if (reply.address != ADDR_ID || reply.value != ID_VALUE)
+        fail($sformatf("reply 0x%02h 0x%08h to an ID read", reply.address, reply.value));
+    end
+    record_index = -1;
+    replies = 0;
+    reply_first = 1'b0;
+    foreach (header_log[i]) begin
+      if (header_log[i][31:28] == 4'h1 && record_index < 0)
+        record_index = i;
+      if (header_log[i][31:28] == 4'h2) begin
+        replies++;
+        if (replies == 4)
+          reply_first = record_index < 0;
+      end
+    end
+    if (header_log.size() != 5 || record_index < 0)
+      fail($sformatf("%0d packets around the record load, record at %0d", header_log.size(), record_index));
+  endtask
+
+  // The record load lies between 512 and 700 cycles after the last word, so the fourth read
+  // is first at 400 and last at 720. Bisection then probes the last offset at which the read
+  // still goes first, which is the one where both start in the same cycle.
+  task automatic reply_record_search();
+    longint early;
+    longint late;
+    longint middle;
+    bit     reply_first;
+    early = 400;
+    late = 720;
+    reply_against_record(early, reply_first);
+    if (!reply_first)
+      fail($sformatf("record before the reply with out_ready rising %0d cycles after the last word", early));
+    reply_against_record(late, reply_first);
+    if (reply_first)
+      fail($sformatf("reply before the record with out_ready rising %0d cycles after the last word", late));
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      reply_against_record(middle, reply_first);
+      if (reply_first)
+        early = middle;
+      else
+        late = middle;
+    end
+    $display("[%0t] reply and record: the reply is last to go first with out_ready rising %0d cycles after the last word",
+             $realtime, early);
+  endtask
+
   task automatic run_cut();
     frame_t f;
     load_case();
@@ -189,6 +364,12 @@
     expect_register(ADDR_ID, ID_VALUE, "ID");
     if (cut_packets != 4)
       fail($sformatf("%0d packets dropped, expected 4", cut_packets));
+
+    // record pending at packet boundaries
+    watchdog_ns = $realtime + 3.0e6;
+    drop_behind_partial_record();
+    drop_behind_reply();
+    reply_record_search();
     $display("[%0t] cut: %0d packets cut and dropped, %0d records checked", $realtime, cut_packets,
              records_checked);
   endtask
@@ -241,6 +422,28 @@
     pulse_reset(1'b1, 1'b0, RESET_NS);
     check_configuration("after a core reset during a pass");
     expect_counters(32'd0, "after a core reset during a pass");
+  endtask
+
+  // The next frame after the reset must fill the banks exactly, wherever the pass was cut.
+  task automatic reset_then_clean_frame(int after);
+    frame_t f;
+    string  when;
+    when = $sformatf("after a core reset %0d cycles after the last word", after);
+    write_test_settings();
+    wait_commands_done();
+    f = bench_frame(next_frame_start(), 70 + after % 11);
+    frame_queue.push_back(f);
+    wait_frame_done();
+    repeat (after) @(posedge clk_core);
+    #(random_real(0.1, core_period - 1.0));
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    check_configuration(when);
+    expect_counters(32'd0, when);
+
+    f = bench_frame(next_frame_start(), 80 + after % 13);
+    frame_queue.push_back(f);
+    expect_record(f, 0, CENTER_RESET, CENTER_RESET, 1'b0);
+    wait_records_done();
   endtask
 
   // Frame 1 is in progress and frame 0's record is being sent when a CENTER write is cut
@@ -478,6 +681,93 @@
       fail($sformatf("%s does not span the whole write transfer: %s", sweep, outcomes));
   endtask
 
+  // SCAN CAPTURE
+  // scan_mode only changes while both resets are held.
+  task automatic change_scan_mode(bit value);
+    wait_records_done();
+    wait_commands_done();
+    @(negedge clk_core);
+    #(random_real(0.5, core_period / 2.0 - 0.5));
+    fork
+      pulse_reset(1'b1, 1'b1, RESET_NS);
+      begin
+        #(RESET_NS / 2.0);
+        scan_mode = value;
+      end
+    join
+  endtask
+
+  task automatic expect_status(logic [31:0] value, string when);
+    expect_register(ADDR_STATUS, value, {"STATUS ", when});
+  endtask
+
+  // With scan_mode high and scan_en low the resets come straight from their pins and the
+  // SRAM enables are held off. No frame is driven, because nothing would be binned.
+  task automatic scan_capture();
+    logic [31:0] value;
+    longint      deadline;
+    string       when;
+    when = "in scan capture";
+    change_scan_mode(1'b1);
+    ready_mode = 1;
+    expect_status(32'h0000_0001, "during the clear in scan capture");
+    expect_register(ADDR_ID, ID_VALUE, {"ID ", when});
+    expect_register(ADDR_PARAMS, {4'd0, 12'(record_length), 4'd0, 4'd8, 3'd0, 5'(num_masks)}, {"PARAMS ", when});
+    check_configuration({"reset values ", when});
+    expect_counters(32'd0, when);
+    wait_cycle(core_ready_cycle);
+    expect_status(32'd0, {"after the clear ", when});
+    write_test_settings();
+    wait_commands_done();
+    check_configuration({"settings ", when});
+
+    // command reset in the middle of a CENTER write
+    push_command({4'h1, 4'h0, ADDR_CENTER}, 0);
+    push_command(CENTER_SHIFT[31:16], 0);
+    push_command(CENTER_SHIFT[15:0], 0);
+    wait_words_accepted(command_words_accepted + 2);
+    #(random_real(0.2, cmd_period - 3.0));
+    fork
+      pulse_reset(1'b0, 1'b1, RESET_NS);
+      begin
+        #0.01;
+        if (cmd_ready)
+          fail($sformatf("cmd_ready high right after rst_cmd_n was asserted %s", when));
+      end
+    join
+    deadline = cycle + 100;
+    while (!cmd_ready) begin
+      step();
+      if (cycle > deadline)
+        fail($sformatf("cmd_ready still low 100 cycles after rst_cmd_n was released %s", when));
+    end
+    check_configuration({"after a command reset ", when});
+    expect_status(32'h0000_0010, {"after a command reset ", when});
+
+    // core reset with a reply waiting at the output
+    ready_mode = 2;
+    out_ready = 1'b0;
+    request_read(ADDR_FRAME_COUNT);
+    deadline = cycle + 2000;
+    while (!out_valid) begin
+      step();
+      if (cycle > deadline)
+        fail($sformatf("reply never offered %s", when));
+    end
+    #(random_real(0.1, core_period - 1.0));
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    out_ready = 1'b1;
+    ready_mode = 1;
+    expect_status(32'h0000_0001, {"during the clear after a core reset ", when});
+    check_configuration({"after a core reset ", when});
+    read_register(ADDR_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("ID reads 0x%08h after a core reset %s", value, when));
+    wait_cycle(core_ready_cycle);
+
+    change_scan_mode(1'b0);
+  endtask
+
   task automatic run_resets();
     frame_t      f;
     logic [31:0] frames;
@@ -544,6 +834,18 @@
     // queued packets
     queued_packets_flushed(1'b0);
     queued_packets_flushed(1'b1);
+
+    // resets in every stage of a pass
+    watchdog_ns = $realtime + 2.0e6;
+    foreach (PASS_RESETS[i])
+      reset_then_clean_frame(PASS_RESETS[i]);
+
+    // scan capture, then a clean frame in function mode
+    scan_capture();
+    f = bench_frame(next_frame_start(), 41);
+    frame_queue.push_back(f);
+    expect_record(f, 0, CENTER_RESET, CENTER_RESET, 1'b0);
+    wait_records_done();
     $display("[%0t] resets: %0d records checked, %0d cut packets dropped", $realtime, records_checked,
              cut_packets);
   endtask
