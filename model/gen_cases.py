@@ -489,7 +489,7 @@ def stim_lines(case):
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the VDI cross-check cases.")
-    parser.add_argument("--num-masks", type=int, default=8)
+    parser.add_argument("--num-masks", type=int, default=4)
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--only", nargs="*", help="case names")
     args = parser.parse_args()

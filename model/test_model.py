@@ -280,7 +280,8 @@ class Files(unittest.TestCase):
                                         frame.seed, frame.mask)
                 bins[vdi.pixel_bin(row, column, cx, cy, 4)] += count
         self.assertEqual(record[3], bins[vdi.OUTSIDE])
-        self.assertEqual(record[20:], bins[:vdi.BINS])
+        first_bin = ((record[0] >> 16) & 0xFFF) - vdi.BINS
+        self.assertEqual(record[first_bin:], bins[:vdi.BINS])
 
     def test_generator_is_deterministic(self):
         outputs = []

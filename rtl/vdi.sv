@@ -1,6 +1,6 @@
 // Annular virtual detector integrator with radial binning and beam tracking.
 module vdi #(
-  parameter int NUM_MASKS = 8
+  parameter int NUM_MASKS = 4
 ) (
   input  logic        clk_core,
   input  logic        clk_cmd,
