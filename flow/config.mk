@@ -1,0 +1,64 @@
+export DESIGN_NAME     = vdi
+export DESIGN_NICKNAME = vdi
+export PLATFORM        = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+SRAM       = RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# LIBRARIES AND CORNERS
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES       = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef
+export ADDITIONAL_GDS  = $(SRAM_VIEWS)/gds/$(SRAM).gds
+
+# The platform bars the scan clock gate, which the RTL instantiates in every
+# clock_gate. The list is replaced here because the platform appends to it.
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# SYNTHESIS
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+    'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(PROJECT_DIR)/design.json))
+export SDC_FILE           = $(FLOW_DIR)/vdi.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+export FLOORPLAN_UTILIZATION = 52
+export FLOORPLAN_ASPECT      = 7
+export CORE_MARGIN           = 10
+export SRAM_HALO             = 10
+export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS           = $(FLOW_DIR)/tracks.tcl
+export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macros.tcl
+export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
+export PIN_ORDER_FILE          = $(FLOW_DIR)/vdi.pins
+export PRE_IO_PLACEMENT_TCL    = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H             = Metal3
+export IO_PLACER_V             = Metal4
+export PLACE_DENSITY           = 0.65
+export GPL_TIMING_DRIVEN       = 0
+export POST_RESIZE_TCL         = $(FLOW_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/detail_place.tcl
+export SETUP_SLACK_MARGIN      = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# CHECKS
+export FLOW_SDC      ?= $(FLOW_DIR)/vdi.sdc
+export PLACED_DB     ?= $(RESULTS_DIR)/3_place.odb
+export FLOORPLAN_DB  ?= $(RESULTS_DIR)/2_1_floorplan.odb

@@ -1,0 +1,25 @@
+# SETUP REPAIR
+# The stock flow repairs setup only after the clock tree. One pass here,
+# ahead of legalization, makes the placed timing worth reading.
+estimate_parasitics -placement
+repair_timing_helper -setup
+
+# REBUFFER CHAINS
+# repair_timing can string dozens of rebuffer cells one after another along
+# a path and then fail on it. Every rebuffer cell that drives only another
+# one is taken out, and a second pass repairs by sizing, pin swaps and
+# cloning alone. The list is never empty here, because remove_buffers
+# strips every buffer when it is.
+set chained {}
+foreach cell [get_cells rebuffer*] {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match rebuffer* [get_full_name [get_cells -of_objects $loads]]]} {
+        lappend chained [get_full_name $cell]
+    }
+}
+utl::info FLW 151 "[llength $chained] chained rebuffer cells."
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone"
+}

@@ -1,0 +1,9 @@
+# SIGNAL LAYERS
+# Tracks follow the cells' own grid of 0.48 um by 0.42 um. The platform's
+# pitches miss it and slow the router down.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+
+# SUPPLY LAYER
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
