@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(shell python3 -c \
     'import json; print(*json.load(open("design.json"))["files"])'))
 
-.PHONY: all synth floorplan place flow check-flow check-floorplan early ci clean
+.PHONY: all synth floorplan place flow check-flow check-floorplan early cases check-cases ci clean
 
 all: flow
 
@@ -66,8 +66,20 @@ check-floorplan: $(RESULTS)/3_place.odb
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/vdi.toml --early $(RESULTS)/3_place.odb --out $(WORK)/early
 
+# CASES
+cases:
+	python3 model/gen_cases.py --out tests/cases
+
+check-cases:
+	python3 -m unittest model/test_model.py
+	rm -rf build/cases && python3 model/gen_cases.py --out build/cases > /dev/null
+	diff -r tests/cases build/cases
+
+# LANDING CHECKS
 ci:
-	signoff run signoff/vdi.toml --only lock,design,bench
+	signoff run signoff/vdi.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) check-cases
+	bash tests/run_units.sh
 	$(MAKE) flow
 	$(MAKE) early
 
