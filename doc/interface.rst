@@ -87,7 +87,7 @@ Word       Content
            N = ``NUM_MASKS``
 ========== ===============================================================
 
-The new center in word 1 is the value of CENTER in the cycle after the
+The new center in word 1 is the value of CENTER two cycles after the
 tracker's update. Bit 29 is the host flag at the update and is independent of
 bit 30. FRAME_COUNT counts every frame marker that arrives while no frame is
 active, ignored frames included. STATUS bit 1 is low while words are being
@@ -129,37 +129,37 @@ is reset by ``rst_core_n`` only.
 When settings take effect
 -------------------------
 
-============================= ===============================================
-Setting                       Taken
-============================= ===============================================
-CENTER, RING_WIDTH            in the cycle in which a frame's word 0 is taken
-mask registers, WINDOW,       at the start of every pass; WINDOW is used at a
-TRACK_*                       window's first recorded frame
-============================= ===============================================
+========================================= ===============================================
+Setting                                   Taken
+========================================= ===============================================
+CENTER, RING_WIDTH                        in the cycle in which a frame's word 0 is taken
+mask registers, WINDOW, TRACK_*           at the start of every pass; WINDOW is used at a
+                                          window's first recorded frame
+========================================= ===============================================
 
 Requests that meet
 ------------------
 
-============================================= ====================================================
-Case                                          Outcome
-============================================= ====================================================
-CENTER write in the cycle of word 0           shadow copy takes the old value; host flag set;
-                                              the new value is used from the next frame
-CENTER write in the tracker's update cycle    the write wins; the update is discarded
-CENTER write between word 0 and the update    host flag set; the update is discarded
-write to a TRACK_* or mask register during    the pass uses the values copied at its start
-a pass
-WINDOW write in mid-window                    used from the next window's first frame
-reply and record both waiting at a packet     the reply goes first
-boundary
-read of a counter in the cycle it increments  the value before the increment
-``rst_core_n`` during a record or reply       packet cut; ``out_valid`` falls at once; no
-                                              packet resumes after the reset
-``rst_core_n`` during a command transfer      the assembler keeps its packet; packets in the FIFO
-                                              are flushed; ``cmd_ready`` low until both sides
-                                              are out of reset
-``rst_cmd_n`` during a command transfer       the partial packet is dropped; packets in the FIFO
-                                              not yet executed are flushed; no register changes
-``rst_cmd_n`` in the cycle a packet executes  the packet executes whole or not at all (order free)
-frame marker while not ready                  frame ignored, IGNORED and FRAME_COUNT count it
-============================================= ====================================================
+=============================================== ====================================================
+Case                                            Outcome
+=============================================== ====================================================
+CENTER write in the cycle of word 0             shadow copy takes the old value; host flag set;
+                                                the new value is used from the next frame
+CENTER write in the tracker's update cycle      the write wins; the update is discarded
+CENTER write between word 0 and the update      host flag set; the update is discarded
+CENTER write in the two cycles after the update the written value shows in record word 1, with
+                                                bit 29 clear
+write to a TRACK_* or mask register in a pass   the pass uses the values copied at its start
+WINDOW write in mid-window                      used from the next window's first frame
+reply and record waiting at a packet boundary   the reply goes first
+read of a counter in the cycle it increments    the value before the increment
+``rst_core_n`` during a record or reply         packet cut; ``out_valid`` falls at once; no
+                                                packet resumes after the reset
+``rst_core_n`` during a command transfer        the assembler keeps its packet; packets in the FIFO
+                                                are flushed; ``cmd_ready`` low until both sides
+                                                are out of reset
+``rst_cmd_n`` during a command transfer         the partial packet is dropped; packets in the FIFO
+                                                not yet executed are flushed; no register changes
+``rst_cmd_n`` in the cycle a packet executes    the packet executes whole or not at all (order free)
+frame marker while not ready                    frame ignored, IGNORED and FRAME_COUNT count it
+=============================================== ====================================================

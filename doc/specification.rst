@@ -10,7 +10,8 @@ configuration are all named ``vdi``.
 
 Ports, registers and packet formats are in the interface specification
 (*VDI block interface*). This document gives the behaviour, the arithmetic and
-the structure that the RTL, the reference model and the testbench follow.
+the structure that the RTL, the reference model and the testbench follow, and
+the floorplan and timing budgets that the flow follows.
 
 Frame and data flow
 -------------------
@@ -35,6 +36,13 @@ For each pixel the lane computes, in order:
    31. A pixel with ring 32 or more is added to the lane's outside sum
    instead, so that the profile plus the outside total equals the frame's
    total count.
+
+A lane delivers a pixel's bin 9 cycles after its word. The ring needs only
+``floor(rad / 4)``, so the lane takes the root of the square sum divided by
+16, ``isqrt(floor(sum / 16))``, which equals ``floor(rad / 4)`` and needs an
+8-bit root. A square sum of 2^20 or more gives ``floor(rad / 4) >= 256``,
+which is ring 32 or more for every width, so such a pixel goes to the outside
+sum whatever its root.
 
 Segment rule
 ~~~~~~~~~~~~
@@ -124,7 +132,8 @@ Bin update pipeline
 
 Each lane owns one ``bank_sram``. Port A reads, port B writes. The read data
 arrives 6.6 ns after the clock edge at the slow corner, so it is registered at
-the pins and the add takes the next cycle:
+the pins and the add takes the next cycle. The pipeline has three stages
+(read, access and write):
 
 ===== =================================================================
 Cycle Work
@@ -140,14 +149,16 @@ SRAM, and a pending write lands after the read. So the operand is S1 (the sum
 of the previous slot) when the bin equals the previous slot's bin, else S2
 (two slots back) when it equals that one, else the read data. The matches are
 computed in cycle c and registered, so the loop through S1 holds a 3:1
-multiplexer and a 32-bit adder. A slot whose bin equals one of the two
+multiplexer and a 25-bit adder. A slot whose bin equals one of the two
 previous slots does not read (A_MEN low). Slots without a valid pixel, or with
 a pixel outside ring 31, neither read nor write, and do not count as previous
 slots for the match. ``bank_sram`` asserts that port A never reads the
 address that port B writes on the same edge.
 
 Counts never overflow: a lane adds at most 8,192 x 4,095 < 2^25 in a frame,
-and a bin summed over all lanes stays below 2^28.
+and a bin summed over all lanes stays below 2^28. The bank arithmetic and the
+lane's outside sum are therefore 25 bits wide. Bits 31:25 of every bank word
+are written as zero and are not used on reads.
 
 Passes
 ------
@@ -162,18 +173,31 @@ outside sums follow bin 511 through the same tree as a tagged slot, which is
 never written to the result SRAM nor seen by the mask integrator or the
 tracker.
 
+The tree has five register stages after the banks' data registers: the pair
+sums, their leg registers, the sums of two pairs, their leg registers and the
+root. Its sums widen from 25 bits in the lanes to 28 bits at the root, and
+bits 31:28 of every result SRAM word are zero. The sweep commands reach every
+bank through two register stages from the sequencer, so all banks read on the
+same edge.
+
+The pass sequencer goes through the idle, drain, sweep and finish phases of
+*Budget of the transfer gap*. Bin 511 leaves the root in cycle 8 of finish,
+counting from 0. The tracker's update follows 39 cycles after bin 511,
+``record_load`` 2 cycles after the update, and the pass is done in the next
+cycle. The drain is one cycle longer than the lane and bank pipelines need.
+
 A pass is one of three kinds:
 
-================ ===============================================================
-Kind             Effect
-================ ===============================================================
-normal           result SRAM written; masks, tracker and record registers
-                 updated; the record becomes pending
-clear-only       banks and outside sums cleared; result SRAM, masks, tracker,
-                 record registers and the pending record untouched
-clear after      zeros written into all nine SRAMs and the outside sums, after
-reset            every release of ``rst_core_n``
-================ ===============================================================
+================= ===============================================================
+Kind              Effect
+================= ===============================================================
+normal            result SRAM written; masks, tracker and record registers
+                  updated; the record becomes pending
+clear-only        banks and outside sums cleared; result SRAM, masks, tracker,
+                  record registers and the pending record untouched
+clear after reset zeros written into all nine SRAMs and the outside sums, after
+                  every release of ``rst_core_n``
+================= ===============================================================
 
 A completed frame gets a normal pass unless the previous record is still
 pending (not yet fully sent) when its pass starts. It is then *dropped*: its
@@ -189,7 +213,8 @@ window-end flag, the tracker flags, the frame's center, the new center, the
 outside total and the ``NUM_MASKS`` mask sums are loaded into the record
 registers together, and the record becomes pending. Nothing else writes them.
 The output stream reads the record registers and the result SRAM while the
-record is sent.
+record is sent. With ``NUM_MASKS`` at 4 a record is L = 516 + 2 x 4 = 524
+words long.
 
 Mask integrator
 ---------------
@@ -207,6 +232,18 @@ window's first recorded frame. The record whose frame completes the window
 carries the window-end flag, and the next normal pass starts a new window.
 Dropped and abandoned frames do not count toward a window. Every record
 carries the window sums as they stand after its own frame.
+
+``NUM_MASKS`` is 4 in this design. At the first synthesis every accepted
+value gave more than the 31,000 cells that the block was planned for, so we
+took the smallest, which comes nearest:
+
+=============== =====================================
+``NUM_MASKS``   Logic cells, without buffers and ties
+=============== =====================================
+4               35,010
+8               38,283
+16              44,702
+=============== =====================================
 
 Center tracker
 --------------
@@ -254,8 +291,11 @@ is 200 ns (8 cycles of ``clk_cmd``) with both clocks running.
 ``rst_core_n`` alone resets every register of the core domain, the
 configuration included, cuts any packet on the output stream (``out_valid``
 falls at once) and flushes the command FIFO. After its release every SRAM is
-cleared (512 cycles) before the first frame can be taken. A packet that the
-assembler is collecting is kept and completes after the core leaves reset.
+cleared before the first frame can be taken. The clear after reset takes 522
+cycles (512 bins, and the result SRAM's writes behind the adder tree), and it
+starts 2 cycles after the release, once the reset synchronizer has let go. A
+packet that the assembler is collecting is kept and completes after the core
+leaves reset.
 
 ``rst_cmd_n`` alone drops the packet that the assembler is collecting and
 flushes every packet in the FIFO that has not been executed. The
@@ -273,24 +313,332 @@ for its whole length, and stops pushes through a synchronizer into
 Modes and scan
 --------------
 
-In mode ``func`` the clocks run at 120 MHz (``clk_core``) and 40 MHz
-(``clk_cmd``). In mode ``shift`` both run at 50 MHz, ``scan_en`` and
-``scan_mode`` are 1, every clock gate is open, the resets come straight from
-their pins and the SRAM enables are held off. Scan has thirteen chains, twelve
-on ``clk_core`` and one on ``clk_cmd``; SRAMs are not scanned.
+The clocks of each mode are given in *Clocking and timing budgets*. In mode
+``func`` ``scan_en`` and ``scan_mode`` are 0. In mode ``shift`` both are 1,
+every clock gate is open, the resets come straight from their pins and the
+SRAM enables are held off. Scan has thirteen chains, twelve on ``clk_core``
+and one on ``clk_cmd``; SRAMs are not scanned.
+
+Every chain holds fewer than 800 flops. The flow stitches the chains after
+the first global placement, in the order of the flops' places, and keeps a
+synchronizer's first stage directly ahead of its second, so that no chain
+ends on a first stage.
+
+In mode ``func`` the eight lanes run on gated clocks, one
+``sg13g2_slgcp_1`` for each lane. A lane clock runs while words arrive and
+for 10 cycles after the last one, which empties the lane's 9 stages. The mask
+integrator and the tracker share a ninth gated clock, which runs from the
+start of a normal pass to its end. Both kinds of gate are also open during
+reset and the clear after reset, so that every stage starts from a known
+state. The bin update pipelines, the banks and the rest of the core run on
+``clk_core`` itself.
 
 Budget of the transfer gap
 --------------------------
 
+The cycles from a normal frame's last word (the ``clk_core`` edge that
+samples it at the pins) to the first edge at which a new frame marker is
+taken:
+
 ========================================================= ===========
 Step                                                      Cycles
 ========================================================= ===========
-geometry and bin update pipelines drain                   about 30
-512 bins and the outside sums through the tree             about 530
-tracker divisions and filter                              about 45
-new center into CENTER                                    about 4
-total, against the 700-cycle gap                          about 610
+input register and word delay to the pass sequencer       3
+idle, the sequencer sees the frame's end                  1
+drain of the lane and bin update pipelines                10
+sweep of bins 0 to 511 and the outside slot               513
+finish: tree, tracker update and record load              50
+pass done clears the pending flag                         1
+total, against the 700-cycle gap                          578
 ========================================================= ===========
+
+The total comes from RTL simulation, in which a frame marker 577 cycles
+after the last word was ignored and one 578 cycles after it was taken. The
+steps are read from the RTL and add up to it. This leaves 122 cycles of the
+gap unused.
 
 The block is ready for the next frame marker at most 700 cycles after a
 normal frame's last word, and never less than 550 cycles after it.
+
+Floorplan
+---------
+
+The block is a strip of about 7:1 between the end-of-column logic and the
+serializer. We size the core from the cell area at the floorplan step, after
+the ABC buffers have been removed and every flop has been replaced by its
+scan twin. Each tie cell counts once for every pin that it drives, because
+the floorplan step later gives every tied pin its own tie.
+
+================================================= =======================
+Quantity                                          Value
+================================================= =======================
+standard cells at ``NUM_MASKS`` 4                 0.766 mm2
+SRAMs, 9 x 685.49 x 219.77 um                     1.356 mm2
+core area at 52% starting utilization             4.081 mm2
+core at 7:1, rounded up to rows and sites         5,344.80 x 763.56 um
+die, margins of 10 um rounded up likewise         5,364.96 x 786.24 um
+================================================= =======================
+
+SRAMs
+~~~~~
+
+The nine SRAMs stand in two rows and are never rotated. The north row is
+placed in R0 against the top core edge, with its pins facing south, and the
+south row in MX against the bottom core edge, with its pins facing north.
+Between the rows lies the logic channel, 763.56 - 2 x 219.77 = 324.02 um tall.
+The columns alternate between the rows at a pitch of
+(5,344.80 - 685.49) / 8 = 582.41 um, rounded down to the 0.48 um site, which
+gives 582.24 um. Lane 7 is placed flush with the east core edge.
+
+====== ===== =========== ========== ========
+Column Row   Orientation x (um)     y (um)
+====== ===== =========== ========== ========
+lane 0 north R0          10.08      555.13
+lane 1 south MX          592.32     11.34
+lane 2 north R0          1,174.56   555.13
+lane 3 south MX          1,756.80   11.34
+result north R0          2,339.04   555.13
+lane 4 south MX          2,921.28   11.34
+lane 5 north R0          3,503.52   555.13
+lane 6 south MX          4,085.76   11.34
+lane 7 north R0          4,669.39   555.13
+====== ===== =========== ========== ========
+
+The coordinates are the lower left corners in the die. Every SRAM has a halo
+of 10 um in which the rows are cut, so that no cell stands in front of its
+pins or against its supply straps. A gap between two SRAMs of one row is
+about 479 um wide, 459 um inside the halos, and lies across the channel from
+an SRAM of the other row.
+
+No placement region is set. We expect the placer to put each bank's bin
+update logic along its own pin edge, with its geometry lane beside it, and
+the register file by the output stream. The signals that run along the strip
+(the frame's center, the sweep commands and the long legs of the adder tree)
+are registered on the way, as *Beam center and host writes* and *Passes*
+describe.
+
+Pins
+~~~~
+
+- The pixel lanes are on the north edge. Each north gap lies over a south
+  SRAM, so the pixel pins drop straight into the channel. The gap over lane 1
+  serves lanes 0 and 1, the gap over lane 3 lanes 2 and 3 (with
+  ``pix_valid``, ``pix_frame`` and ``pix_line``), the gap over lane 4 lanes 4
+  and 5, and the gap over lane 6 lanes 6 and 7. Each north lane thus takes
+  the gap beside it and each south lane the gap over it.
+- The output stream is on the south edge, in the gap under the result SRAM.
+  The command stream is in the south-west gap under lane 0, beside the
+  command logic and the ``clk_cmd`` pin.
+- Clocks, resets and scan are on the west edge, below the north row.
+- North and south pins are on Metal4 and west pins on Metal3, spread evenly
+  over their gap on the routing tracks. The order is given in *VDI block
+  integration notes*, section Pins.
+
+Power grid and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+- The Metal1 rails of the rows join the TopMetal1 straps directly.
+- The TopMetal1 straps run north to south, 2.2 um wide, with a VDD and a VSS
+  strap in every 75.6 um from edge to edge. They are the block's supply pins.
+- Over each SRAM, Metal5 straps (2.0 um wide, at a 20 um pitch) cross the
+  SRAM's Metal4 supply stripes (``VDD!``, ``VDDARRAY!``, ``VSS!``) and rise
+  to TopMetal1. The ``VDD!`` stripes are only 47 um tall, so the pitch must
+  put VDD straps over them as well as over ``VDDARRAY!``.
+- There are no Metal5 straps over the channel, because horizontal Metal5
+  straps would never meet the horizontal Metal1 rails there.
+- Nothing is drawn on TopMetal2, which belongs to the chip.
+- Signals route on Metal2 to Metal5.
+
+The chip's TopMetal2 straps feed the block where they cross the TopMetal1
+straps. These crossings are the feed points for the IR analysis, which allows
+a static drop of at most 2% on each rail. Until the chip's grid is fixed we
+assume one VDD and one VSS chip strap across each half of the block (south
+and north), VDD at a quarter and at three quarters of its height and VSS
+20 um above each, and feed every TopMetal1 strap where it crosses a strap of
+its own net.
+
+Clocking and timing budgets
+---------------------------
+
+============ ===================== ================ ==================
+Clock        Mode ``func``         Mode ``shift``   Setup uncertainty
+============ ===================== ================ ==================
+``clk_core`` 8.333 ns (120 MHz)    20 ns (50 MHz)   250 ps
+``clk_cmd``  25 ns (40 MHz)        20 ns (50 MHz)   750 ps
+============ ===================== ================ ==================
+
+The two clocks are asynchronous to each other in both modes. Hold
+uncertainty is 40 ps and the maximum transition 1.0 ns. The ECO revision
+raises the hold uncertainty to 60 ps and lowers the maximum transition to
+0.75 ns. Setup is timed at the slow corner (1.08 V, 125 C) and hold at the
+slow and fast corners, with a 5% derate early and late on cells and nets.
+Inputs are driven by ``sg13g2_buf_4`` and outputs carry 20 fF.
+
+The SRAM read data arrives 6.6 ns after the clock edge at the slow corner,
+6.93 ns with the derate, out of 8.333 ns. The 1.40 ns left must hold the wire
+from ``A_DOUT``, the setup time of the capturing flop and the 250 ps
+uncertainty, so no logic fits between the SRAM and a register. This is why
+the read data is registered at the pins, in the banks and in the output
+stream alike.
+
+Port budgets
+~~~~~~~~~~~~
+
+External delays count from the mean clock arrival at the block's registers,
+not from the clock port, so the insertion delay of the tree takes nothing from
+the ports. Every minimum delay is 0. The time left in the block is the period
+less the external delay and the setup uncertainty, before the derate.
+
+=============================================== ============ ============ ========
+Ports                                           Clock        External     Left
+=============================================== ============ ============ ========
+pixel lanes                                     ``clk_core`` 3.3 ns       4.78 ns
+output stream, ``out_ready`` included           ``clk_core`` 3.75 ns      4.33 ns
+command stream                                  ``clk_cmd``  12.5 ns      11.75 ns
+``scan_en``, ``scan_mode``, chains 0 to 11      ``clk_core`` 3.33 ns      4.75 ns
+chain 12                                        ``clk_cmd``  10 ns        14.25 ns
+ports on ``clk_core``, mode ``shift``           ``clk_core`` 8 ns         11.75 ns
+ports on ``clk_cmd``, mode ``shift``            ``clk_cmd``  8 ns         11.25 ns
+=============================================== ============ ============ ========
+
+The scan ports get 40% of their clock's period. They keep this budget in mode
+``func`` too, because the chains end on functional flops.
+
+Crossings and exceptions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The command FIFO's Gray pointers and data, and the reset handshakes, are the
+only paths between the clocks. These paths and the two reset inputs are
+bounded by ``set_max_delay`` of 8 ns without clock latency, and their hold
+checks are cut, since hold has no meaning between asynchronous clocks or for
+a reset that is asserted without a clock. The bound lies below one period of
+the faster clock (8.333 ns). The bits of a Gray pointer then reach their
+synchronizer within one core cycle of each other, so a sample is never more
+than one step off, and a FIFO word has settled before the pointer that
+publishes it has passed its two-flop synchronizer. A reset assertion likewise
+reaches its synchronizers within one core cycle, and in mode ``shift``, where
+it bypasses them, every register.
+
+The flow's constraints for mode ``func`` leave ``scan_en`` and ``scan_mode``
+free, so that the shift paths are timed and repaired with the rest. Paths
+from ``scan_mode`` are false there, because it is static in every mode, and
+so is the path from ``rst_cmd_n`` to ``cmd_ready``, which exists only through
+the reset bypass of scan. The sign-off run of mode ``func`` holds both scan
+controls at 0 instead.
+
+Clock tree
+~~~~~~~~~~
+
+- Both clocks enter on the west edge. The trunk of ``clk_core`` runs on
+  Metal4 and Metal5 under a non-default rule to the middle of the strip,
+  about 2.7 mm east, where its tree is balanced. The ``clk_cmd`` tree is
+  small (190 flops at ``NUM_MASKS`` 4) and stays by the command logic in the
+  south-west.
+- Clock repeaters stand at most 1 mm apart, so that every clock pin sees at
+  most 0.5 ns of slew at the slow corner. The SRAM clock pins allow 0.595 ns,
+  and the ECO cannot add clock buffers, so the base tree must keep this
+  margin on its own. The sign-off clock check also holds every clock pin to
+  150 ps of slew at the typical corner.
+- The insertion delay is at most 2.5 ns at the slow corner. With the 5%
+  derate early and late, the part of two clock paths that is not shared costs
+  up to 10% of its delay in each check, so this keeps that cost at 0.25 ns or
+  less, the size of the setup uncertainty.
+- The registers at the ports must lie near the mean arrival, within the window
+  that the sign-off clock check allows for a block with macros (3% of the
+  period or 500 ps).
+- The SRAM clock pins are taken about 0.5 ns ahead of the pin registers, as
+  documented useful skew. The read capture gains 0.5 ns (1.90 ns after the
+  derated access instead of 1.40 ns). The SRAM inputs have large hold times at
+  the slow corner (1.03 ns on DIN, 0.85 ns on ADDR), and with their launching
+  flops clocked 0.5 ns later most of that turns into positive slack without
+  delay chains. The write stage pays the 0.5 ns from its setup time, which its
+  3:1 multiplexer and 25-bit adder can afford.
+- Base hold repair keeps a margin of at least 20 ps above the 40 ps
+  uncertainty, so that the ECO's 60 ps reopens few endpoints.
+
+Verification plan
+-----------------
+
+The top-level testbench (``vdi_tb``) is self-checking and follows this
+specification and *VDI block interface*. Each of its twelve runs first
+replays a case that the reference model generated, and compares every record
+and reply with the model's word for word. The center, cut and resets runs
+then go on with sequences that check themselves. In every run but workload,
+hits and geometry, ``clk_cmd`` gets a random phase, a period offset of up to
+25 ps and a few ps of jitter, so that the crossings meet ``clk_core`` at
+changing phases. The findings are those of *Design review*.
+
+================ ============================================================ ============
+Run              Content                                                      Findings
+================ ============================================================ ============
+``workload``     four frames at the 8,892-cycle period with a drifting disc   none
+                 and every mask in use, measuring pixels per cycle (at least
+                 8.0) and the frame period (at most 8,892 cycles)
+``hits``         runs of one bin and A-B-A slot patterns in every lane at two R3
+                 centers and ring widths, and ``pix_valid`` dropping after
+                 every third word
+``framing``      a long frame, missing and misplaced line markers, a second   R4
+                 frame marker in mid-frame, a short frame and a frame marker
+                 400 cycles after the last word, with the counters read after
+                 each
+``center``       CENTER written during a frame, during the pass and after the R5, R20
+                 update, then CENTER writes swept cycle by cycle across word
+                 0 and across the tracker's update
+``commands``     reset values of every register, three data patterns on every none
+                 writable register, and writes to read-only and unmapped
+                 addresses
+``backpressure`` ``out_ready`` low for one, two and ten frame periods, and    R7, R11, R18
+                 the window length rewritten in mid-window
+``tracker``      a disc 8 qp off the center and back, a dark frame, light     R1, R2
+                 only inside the annulus's inner ring, and one count in the
+                 annulus
+``geometry``     a flat field with one pixel alone in bin 0, discs at the     R10
+                 four corner centers, pixels on the segment boundaries in
+                 every lane and quadrant, and masks at the ring and segment
+                 limits
+``cut``          core resets that cut a record after 100, L - 2 and L - 1     R12, R19
+                 words and that cut a reply, and records and replies that
+                 meet at a packet boundary
+``window``       windows of 1 and 4,096 frames, and the length rewritten in   R11, R13
+                 mid-window
+``resets``       each reset alone and both at 200 ns, from a random start, in R6, R17
+                 traffic, in every cycle of a command transfer and in every
+                 stage of a pass, an access right after each release, packets
+                 queued behind a full reply slot, and scan capture
+``random``       random settings and masks (seed 7), three frames of which    none
+                 one is abandoned, and random commands away from the cycles
+                 that sample them
+================ ============================================================ ============
+
+The RTL's own assertions are live in every run: ``bank_sram`` checks that
+port A never reads the address that port B writes on the same edge (R3), and
+``bin_update`` and ``combine_unit`` check the order of pixels, sweeps and
+passes.
+
+Besides the top-level bench we run the following:
+
+- A unit bench drives the command path alone, with a random delay in every
+  synchronizer and resets of either side in the middle of packets (R6, R17).
+- The reference model checks itself: the segment rule against ``atan2`` away
+  from the boundaries, the fixed-point tangent, the ring arithmetic, the
+  tracker, the framing rules and the case files. Every case is regenerated
+  and must match the committed one.
+- The sign-off tool measures the bench's coverage, runs it against mutants of
+  the RTL, and repeats it on the synthesized and final netlists.
+
+The flow has these checks:
+
+- The floorplan check reads the placed database for utilization, outline,
+  SRAM rows, orientations and keep-outs, pin edges, scan chains (R15) and
+  layers, and fails on any shape on TopMetal2.
+- The flow check fails on a constraint that matches nothing, an unconstrained
+  endpoint, an SRAM that is not fixed and legal, an unconnected supply pin or
+  a grid that is not connected (the grid check of R16).
+- The chain stitching prints the scan report with each chain's length (R15).
+- After the clock tree and after global routing, the clock tree report gives
+  each clock's insertion delay, skew and worst clock pin slew. The scripts
+  that fail on these limits, the clock slew script on the first routed
+  database (R8) and the insertion delay script (R9), are still to be written,
+  and so is the hold histogram at the SRAM pins (R14).
+- The IR report (R16) comes from the sign-off tool, fed at the assumed
+  crossings until the chip's grid is fixed.

@@ -1,0 +1,193 @@
+VDI block integration notes
+===========================
+
+The VDI block (level and top module ``vdi``) is the annular virtual detector
+integrator of the readout chip. It takes eight 12-bit pixel counts a cycle
+from the end-of-column logic on its north edge, bins every frame into a
+profile of 32 rings by 16 segments and into ``NUM_MASKS`` virtual detector
+sums, tracks the beam center, and sends one record a frame on a 32-bit
+valid/ready stream from its south edge. Configuration and readback travel as
+packets on a 16-bit command stream. The block is a hard macro of
+5,364.96 x 786.24 um in IHP SG13G2, built flat with nine two-port SRAMs, and
+``NUM_MASKS`` is 4. Its behaviour is given in *VDI block specification* and
+its ports, registers and packets in *VDI block interface*.
+
+Hand-off views
+--------------
+
+======================== ==========================================================
+View                     State
+======================== ==========================================================
+SDC                      in the repository, one file for mode ``func`` and one for
+                         mode ``shift``. Sign-off reads both, the flow the first.
+pin order                in the repository, read by the flow (see Pins below)
+synthesized netlist      ``make synth``, without scan chains
+placed database          ``make place``, with the scan chains stitched
+GDS, final netlist, SPEF ``make gds``, through the clock tree, routing and the
+                         finish stage. No run has reached this stage yet.
+LEF, Liberty             still to come
+======================== ==========================================================
+
+The block is not signed off yet.
+
+Power
+-----
+
+- The supply pins are the TopMetal1 straps, VDD and VSS. They run north to
+  south over the whole height of the block, 2.2 um wide, with a VDD and a VSS
+  strap in every 75.6 um across the whole width.
+- TopMetal2 belongs to the chip, and the block draws nothing on it. The chip's
+  horizontal TopMetal2 straps must cross the block's TopMetal1 straps and
+  connect to them there. Metal1 to TopMetal1 belong to the block, so the chip
+  routes nothing over the block below TopMetal2.
+- The static IR drop inside the block is held to 2% per rail, counted from
+  the crossings with the chip's straps. The chip's own drop up to those
+  crossings adds to it and must be budgeted at chip level.
+- Until the chip's grid is fixed, the block's IR analysis assumes one VDD and
+  one VSS chip strap across each half of the block (south and north), VDD at
+  a quarter and at three quarters of its height and VSS 20 um above each. A
+  chip grid that crosses the block less often must be analysed again with
+  the block.
+
+Pins
+----
+
+Signal pins lie on three edges. Each group is spread evenly over its span,
+on the routing tracks. North and south pins are on Metal4 (0.2 x 1.0 um) and
+west pins on Metal3 (1.0 x 0.2 um). Pins run west to east on the north and south
+edges and south to north on the west edge. A range such as
+``pix_count[0:11]`` runs from its first bit to its last. Spans are in die
+coordinates.
+
+======= ===================== ==========================================================
+Edge    Span (um)             Pins, in order
+======= ===================== ==========================================================
+north   x 705.57 to 1,164.56  ``pix_count[0:23]`` (lanes 0 and 1)
+north   x 1,870.05 to         ``pix_count[24:47]`` (lanes 2 and 3), ``pix_valid``,
+        2,329.04              ``pix_frame``, ``pix_line``
+north   x 3,034.53 to         ``pix_count[48:71]`` (lanes 4 and 5)
+        3,493.52
+north   x 4,199.01 to         ``pix_count[72:95]`` (lanes 6 and 7)
+        4,659.39
+south   x 10.08 to 582.32     ``cmd_valid``, ``cmd_ready``, ``cmd_data[0:15]``
+south   x 2,452.29 to         ``out_valid``, ``out_ready``, ``out_first``, ``out_last``,
+        2,911.28              ``out_data[0:31]``
+west    y 11.34 to 545.13     ``clk_cmd``, ``rst_cmd_n``, ``scan_in[12]``,
+                              ``scan_out[12]``, ``scan_in[0:11]``, ``clk_core``,
+                              ``rst_core_n``, ``scan_en``, ``scan_mode``,
+                              ``scan_out[0:11]``
+======= ===================== ==========================================================
+
+The north edge holds 99 pins, the south edge 54 and the west edge 32. The
+pixel pins lie over the gaps between the north SRAMs, so the end-of-column
+logic must deliver each lane's counts to its own gap. The exact pin
+positions will come with the LEF.
+
+Clocks and resets
+-----------------
+
+- ``clk_core`` runs at 120 MHz and ``clk_cmd`` at 40 MHz, asynchronous to
+  each other. In mode ``shift`` both run at 50 MHz. Both enter on the west
+  edge, and the block builds its own clock trees, with an insertion delay of
+  at most 2.5 ns at the slow corner.
+- ``rst_core_n`` and ``rst_cmd_n`` are active low. They may be asserted
+  without a clock, and each is released through a synchronizer inside the
+  block. Both must be asserted at power-up, and each assertion must last at
+  least 200 ns with both clocks running.
+- Either reset may also be used alone later, with the effects that
+  *VDI block specification*, section Resets, gives.
+- After ``rst_core_n`` is released the block clears its SRAMs for 524 cycles
+  of ``clk_core``. A frame marker in that time is ignored with its whole
+  frame and counted in IGNORED.
+- ``cmd_ready`` is low while either side is in reset, and ``out_valid`` is low
+  while the core is in reset.
+- In the chip's functional mode ``scan_en`` and ``scan_mode`` must be held
+  at 0.
+
+Pixel input
+-----------
+
+The pixel lanes have no backpressure. A frame is 8,192 words followed by a
+gap of at least 700 cycles, and the block is ready for the next frame marker
+within 700 cycles of a normal frame's last word (578 in RTL simulation). A
+frame marker that comes earlier is ignored with its whole frame. The framing rules
+are given in *VDI block specification*, section Framing rules.
+
+Output stream
+-------------
+
+The output stream carries one record of 524 words a frame and a two-word
+reply for every register read, which takes about 6% of the cycles at the
+full frame rate. ``out_ready`` may be low at any time. A receiver must follow
+two rules:
+
+- It drops an unfinished packet when it accepts a word with ``out_first``
+  high. A core reset cuts a packet at any word, and no packet resumes after
+  it.
+- It checks the length in the header (bits 27:16) against the words that it
+  received up to ``out_last``.
+
+A record must have left the block before the next frame's pass starts, 13
+cycles after that frame's last word is sampled. If it has not, the next frame
+is dropped and DROPPED counts it. The packet formats are given in *VDI block
+interface*, section Output packets.
+
+Command stream
+--------------
+
+Commands are 16-bit words on ``clk_cmd`` with valid/ready. A read is one
+header word and a write is a header word and two data words. Every read gets
+a two-word reply on the output stream, in the order of the reads. A host
+can check the block by reading ID (0x56444901) and PARAMS, which gives
+``NUM_MASKS``, the lane count and the record length. The words, the register
+map, and the outcome of requests that meet are given in *VDI block
+interface*, sections Commands, Registers and Requests that meet.
+
+Scan
+----
+
+The block has full scan with thirteen chains. Chains 0 to 11 shift on
+``clk_core`` and chain 12 on ``clk_cmd``.
+
+================ ============ ============== ==============
+Mode             ``scan_en``  ``scan_mode``  Clocks
+================ ============ ============== ==============
+functional       0            0              120 and 40 MHz
+shift            1            1              50 MHz
+capture          0            1              tester's
+================ ============ ============== ==============
+
+With ``scan_mode`` high every clock gate is open, both resets come straight
+from their pins and the SRAM enables are held off. The SRAMs are not scanned
+and their BIST ports are tied off inside the block, so the chip has no test
+access to them.
+
+The chains are stitched after placement, in the order of the flops' places.
+The RTL and the synthesized netlist tie every ``scan_out`` low, so the chains
+and their order must be taken from the final netlist. At ``NUM_MASKS`` 4 the
+placement run stitched 7,177 flops: 582 or 583 on each ``clk_core`` chain and
+190 on the ``clk_cmd`` chain. No chain ends on a synchronizer's first stage.
+
+Timing at the ports
+-------------------
+
+The chip must meet these budgets at the block's pins. Each delay counts from
+the mean clock arrival at the block's registers, not from the clock pin, so a
+timing model of the block must carry that arrival. Every minimum delay is 0.
+The constraints assume an ``sg13g2_buf_4`` driving each input and 20 fF on
+each output.
+
+=============================================== ============ ============================
+Ports                                           Clock        Maximum delay outside
+=============================================== ============ ============================
+pixel lanes                                     ``clk_core`` 3.3 ns
+output stream, ``out_ready`` included           ``clk_core`` 3.75 ns
+command stream                                  ``clk_cmd``  12.5 ns
+``scan_en``, ``scan_mode``, chains 0 to 11      ``clk_core`` 40% of the period (3.33 ns)
+chain 12                                        ``clk_cmd``  40% of the period (10 ns)
+every port, mode ``shift``                      its clock    40% of the period (8 ns)
+=============================================== ============ ============================
+
+The reset inputs have no budget outside the block. Inside it, every path
+from a reset pin is bounded to 8 ns. The derivation of these figures is
+given in *VDI block specification*, section Clocking and timing budgets.
