@@ -76,6 +76,7 @@ module vdi_tb;
   } record_expectation_t;
 
   // RECORD STATE
+  bit                  record_log_mode = 1'b0;   // records kept for the sequence, not checked here
   record_expectation_t record_expectations[$];
   int                  window_position = 0;
   int                  window_length_now = 1;
@@ -210,6 +211,33 @@ module vdi_tb;
       clk_cmd = 1'b0;
       #(cmd_period / 2.0 + random_real(-cmd_jitter, cmd_jitter));
     end
+  end
+
+  // EDGE TIMES
+  // $realtime is copied into a real before it is scaled, because this Verilator truncates
+  // it to whole ns in a product.
+  longint core_edge_ps = 0;
+  longint core_edge_count = 0;   // value of cycle after that edge
+  longint cmd_edge_ps = 0;
+  longint cmd_first_ps = 0;
+  longint cmd_edges = 0;
+
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'($floor(now * 1000.0 + 0.5));
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_edge_ps = now_ps();
+    core_edge_count = cycle + 1;
+  end
+
+  always @(posedge clk_cmd) begin
+    cmd_edge_ps = now_ps();
+    if (cmd_edges == 0)
+      cmd_first_ps = cmd_edge_ps;
+    cmd_edges++;
   end
 
   // PIXEL DRIVER
@@ -363,12 +391,16 @@ module vdi_tb;
   // COMMAND DRIVER
   command_word_t command_queue[$];
   longint        command_words_accepted = 0;
+  longint        command_accept_cycles[longint];   // by word count after acceptance
+  bit            log_accept_cycles = 1'b0;
   bit            command_gaps = 1'b0;
   bit            command_garbage = 1'b0;
 
   always @(posedge clk_cmd) begin
     if (cmd_valid && cmd_ready && !command_garbage) begin
       command_words_accepted++;
+      if (log_accept_cycles)
+        command_accept_cycles[command_words_accepted] = cycle;
       if (command_queue.size() > 0)
         void'(command_queue.pop_front());
     end
@@ -523,6 +555,8 @@ module vdi_tb;
     if (packet_words[0][31:28] == 4'h1) begin
       if (case_mode)
         compare_packet(1'b1);
+      else if (record_log_mode)
+        log_record();
       else
         check_record();
     end else if (replies_to_queue) begin
@@ -1128,6 +1162,7 @@ module vdi_tb;
              core_period, cmd_period);
 
     case (test_name)
+      "center": run_center();
       "cut": run_cut();
       "resets": run_resets();
       default: run_case();

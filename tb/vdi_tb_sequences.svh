@@ -849,3 +849,461 @@
     $display("[%0t] resets: %0d records checked, %0d cut packets dropped", $realtime, records_checked,
              cut_packets);
   endtask
+
+  // CENTER SWEEP
+  localparam int          SWEEP_GAP   = 900;
+  localparam int          FAR_GAP     = 2400;
+  localparam int          SWEEP_LEAD  = 150;
+  localparam logic [31:0] SWEEP_RINGS = 32'h0000_1801;   // rings 1 to 24
+  localparam logic [31:0] SWEEP_GAIN  = 32'h0006_0030;   // G 48, M 6
+
+  typedef enum int {
+    PLAIN,
+    AT_WORD0,
+    AT_UPDATE
+  } sweep_kind_t;
+
+  typedef enum int {
+    USED_BY_FRAME,
+    DISCARDED,
+    AFTER_UPDATE,
+    HOST_IN_WORD1,
+    OUTCOMES
+  } outcome_t;
+
+  typedef struct packed {
+    int          group;         // 0 word 0, 1 far from both, 2 update
+    int          frame;
+    int          kind;
+    int          offset;        // achieved, in clk_core edges
+    logic [31:0] host;
+  } sweep_trial_t;
+
+  sweep_trial_t sweep_trials[$];
+  longint       sweep_last_start = 0;
+  int           sweep_frames = 0;
+  bit           readback_due = 1'b0;
+  int           readback_frames[$];
+  logic [31:0]  readbacks[int];
+  logic [31:0]  update_hosts[int];    // host value written near the update of that frame
+  logic [31:0]  logged_word1[int];
+  logic [31:0]  logged_center[int];
+  logic [31:0]  logged_tracker[int];  // word 1 that a kept update gives
+
+  // The tracker is modelled from the record's own bins, because the gain is not zero here.
+  function automatic logic [31:0] tracker_word(logic [31:0] center);
+    longint bin;
+    longint total;
+    longint sum_x;
+    longint sum_y;
+    longint step_x;
+    longint step_y;
+    longint x;
+    longint y;
+    longint gain;
+    longint limit;
+    int     ring;
+    int     segment;
+    bit     held;
+    gain = longint'(register_shadow[ADDR_TRACK_GAIN][7:0]);
+    limit = longint'(register_shadow[ADDR_TRACK_GAIN][23:16]);
+    total = 0;
+    sum_x = 0;
+    sum_y = 0;
+    for (int b = 0; b < 512; b++) begin
+      ring = b / 16;
+      segment = b % 16;
+      if (ring < int'(register_shadow[ADDR_TRACK_RINGS][4:0]) || ring > int'(register_shadow[ADDR_TRACK_RINGS][12:8]))
+        continue;
+      bin = longint'(packet_words[4 + 2 * num_masks + b]);
+      total += bin;
+      sum_x += (segment < 4 || segment >= 12) ? bin : -bin;
+      sum_y += (segment < 8) ? bin : -bin;
+    end
+    held = total == 0 || total < longint'(register_shadow[ADDR_TRACK_MIN][27:0]);
+    x = longint'(center[9:0]);
+    y = longint'(center[25:16]);
+    if (!held) begin
+      step_x = (gain * (sum_x < 0 ? -sum_x : sum_x)) / total;
+      step_y = (gain * (sum_y < 0 ? -sum_y : sum_y)) / total;
+      step_x = (step_x > limit) ? limit : step_x;
+      step_y = (step_y > limit) ? limit : step_y;
+      x += (sum_x < 0) ? -step_x : step_x;
+      y -= (sum_y < 0) ? -step_y : step_y;
+      x = (x < 0) ? 0 : (x > 1023) ? 1023 : x;
+      y = (y < 0) ? 0 : (y > 1023) ? 1023 : y;
+    end
+    return {register_shadow[ADDR_WINDOW][11:0] == 12'd0, held, 4'd0, 10'(y), 6'd0, 10'(x)};
+  endfunction
+
+  task automatic log_record();
+    int number;
+    number = int'(packet_words[0][15:0]);
+    logged_word1[number] = packet_words[1];
+    logged_center[number] = packet_words[2];
+    logged_tracker[number] = tracker_word(packet_words[2]);
+  endtask
+
+  // EDGE PREDICTION
+  // Core edges are exact. Command edges are predicted from the mean period measured so
+  // far, and their jitter can still move a prediction by one count, so every trial records
+  // the offset it achieved. Times are rounded with $floor because a cast to longint rounds
+  // a half up, which made the core period 8334 ps.
+  function automatic longint count_at(longint time_ps);
+    longint period_ps;
+    period_ps = longint'($floor((core_high + core_low) * 1000.0 + 0.5));
+    return core_edge_count + (time_ps - core_edge_ps) / period_ps;
+  endfunction
+
+  function automatic longint cmd_edge_count(int number);
+    real period_ps;
+    period_ps = real'(cmd_edge_ps - cmd_first_ps) / real'(cmd_edges - 1);
+    return count_at(cmd_edge_ps + longint'($floor(real'(number) * period_ps + 0.5)));
+  endfunction
+
+  function automatic int first_edge_from(longint target, int number);
+    while (cmd_edge_count(number) < target)
+      number++;
+    return number;
+  endfunction
+
+  function automatic int nearest_edge(longint target);
+    int     best;
+    longint count;
+    longint distance;
+    longint best_distance;
+    best = 5;
+    best_distance = 64'h7FFF_FFFF;
+    for (int number = 5; cmd_edge_count(number - 1) <= target + 4; number++) begin
+      count = cmd_edge_count(number);
+      distance = (count > target) ? count - target : target - count;
+      if (distance < best_distance) begin
+        best = number;
+        best_distance = distance;
+      end
+    end
+    return best;
+  endfunction
+
+  // The header is offered at edge number - 3, so the last data word is taken at edge number.
+  task automatic push_sweep_write(logic [31:0] host, int number, output longint last_word);
+    longint start;
+    if (command_queue.size() > 0 || cmd_valid)
+      fail("command stream busy when a sweep write is placed");
+    start = cmd_edge_count(number - 3) - 1;
+    push_command({4'h1, 4'h0, ADDR_CENTER}, start);
+    push_command(host[31:16], start);
+    push_command(host[15:0], start);
+    last_word = command_words_accepted + 3;
+  endtask
+
+  // TRIALS
+  function automatic frame_t sweep_frame_data(int number);
+    frame_t f;
+    f = bench_frame(0, number);
+    f.x0 = 520;
+    f.y0 = 500;
+    f.rad = 220;
+    f.a = 300;
+    f.b = 2;
+    f.mask = 0;
+    return f;
+  endfunction
+
+  // Host values alternate between two regions far from the disc and from each other, so a
+  // trial's value never equals the center that it replaces.
+  function automatic logic [31:0] sweep_host(int trial);
+    int x;
+    int y;
+    x = (trial % 2 == 0) ? 300 + (trial * 7) % 16 : 724 + (trial * 5) % 16;
+    y = (trial % 4 < 2) ? 700 + (trial * 3) % 16 : 320 + (trial * 11) % 16;
+    return {6'd0, 10'(y), 6'd0, 10'(x)};
+  endfunction
+
+  task automatic collect_readbacks();
+    reply_t reply;
+    while (readback_frames.size() > 0 && reply_queue.size() > 0) begin
+      reply = reply_queue.pop_front();
+      if (reply.address != ADDR_CENTER)
+        fail($sformatf("reply for 0x%02h during the center sweep", reply.address));
+      readbacks[readback_frames.pop_front()] = reply.value;
+    end
+  endtask
+
+  // Drives the next frame. With a write, its last command word is taken at the given offset
+  // in clk_core edges from the edge that puts word 0 (AT_WORD0) or word 8191 (AT_UPDATE) on
+  // the pins. The frame start is chosen to match a predicted clk_cmd edge. CENTER is read
+  // 100 cycles into the frame after a trial.
+  task automatic sweep_frame(sweep_kind_t kind, int offset, int gap, int group);
+    frame_t       f;
+    sweep_trial_t trial;
+    longint       earliest;
+    longint       reference;
+    longint       lead;
+    longint       target;
+    longint       last_word;
+    int           number;
+    bit           placed;
+
+    reference = (kind == AT_UPDATE) ? FRAME_WORDS : 1;
+    lead = (kind == AT_WORD0 && offset < 0) ? SWEEP_LEAD - offset : SWEEP_LEAD;
+    earliest = sweep_last_start + FRAME_WORDS - 1 + gap;
+    wait_cycle(earliest - lead);
+    if (earliest < cycle + lead)
+      earliest = cycle + lead;
+
+    f = sweep_frame_data(sweep_frames);
+    f.start = earliest;
+    if (kind != PLAIN) begin
+      number = first_edge_from(earliest + reference + offset, 6);
+      target = cmd_edge_count(number);
+      f.start = target - reference - offset;
+    end
+    frame_queue.push_back(f);
+    sweep_last_start = f.start;
+
+    placed = 1'b0;
+    if (kind != PLAIN && cmd_edge_count(number - 3) < f.start + 100) begin
+      push_sweep_write(sweep_host(sweep_trials.size()), number, last_word);
+      placed = 1'b1;
+    end
+    if (readback_due) begin
+      push_command({4'h2, 4'h0, ADDR_CENTER}, f.start + 100);
+      readback_frames.push_back(sweep_frames);
+      readback_due = 1'b0;
+    end
+    if (kind != PLAIN && !placed) begin
+      wait_cycle(target - 150);
+      number = nearest_edge(target);
+      push_sweep_write(sweep_host(sweep_trials.size()), number, last_word);
+    end
+
+    if (kind != PLAIN) begin
+      while (command_words_accepted < last_word)
+        step();
+      trial.group = group;
+      trial.frame = sweep_frames;
+      trial.kind = int'(kind);
+      trial.offset = int'(command_accept_cycles[last_word] - (f.start + reference));
+      trial.host = sweep_host(sweep_trials.size());
+      if (kind == AT_UPDATE)
+        update_hosts[sweep_frames] = trial.host;
+      sweep_trials.push_back(trial);
+      readback_due = 1'b1;
+    end
+    sweep_frames++;
+    collect_readbacks();
+  endtask
+
+  task automatic wait_sweep_done();
+    longint deadline;
+    deadline = cycle + 3 * FRAME_PERIOD;
+    while (!logged_word1.exists(sweep_frames - 1) || readback_frames.size() > 0 || packet_open) begin
+      step();
+      collect_readbacks();
+      if (cycle > deadline) begin
+        fail($sformatf("center sweep: record of frame %0d or %0d CENTER reads missing", sweep_frames - 1,
+                       readback_frames.size()));
+        return;
+      end
+    end
+  endtask
+
+  // The host value must never be lost. Either frame N was binned with it (and the tracker
+  // then moved on from it), or frame N kept the old center and frame N+1 is binned with the
+  // host value, because the update was discarded or came before the write.
+  task automatic check_sweep_trial(sweep_trial_t trial, output outcome_t outcome);
+    int          n;
+    logic [31:0] host;
+    logic [31:0] old;
+    logic [31:0] word1;
+    logic [31:0] kept;
+    logic [31:0] discarded;
+    string       name;
+    n = trial.frame;
+    host = trial.host & CENTER_BITS;
+    name = $sformatf("center sweep, frame %0d, %s offset %0d", n, trial.kind == int'(AT_UPDATE) ? "update" : "word 0",
+                     trial.offset);
+    outcome = OUTCOMES;
+    if (!logged_word1.exists(n) || !logged_word1.exists(n + 1) || !logged_word1.exists(n - 1)
+        || !readbacks.exists(n + 1)) begin
+      fail($sformatf("%s: records of frames %0d to %0d or the CENTER read missing", name, n - 1, n + 1));
+      return;
+    end
+    old = update_hosts.exists(n - 1) ? update_hosts[n - 1] & CENTER_BITS : logged_word1[n - 1] & CENTER_BITS;
+    word1 = logged_word1[n];
+    kept = logged_tracker[n];
+    discarded = (kept & 32'hC000_0000) | 32'h2000_0000 | host;
+    if ((kept & CENTER_BITS) == logged_center[n])
+      fail($sformatf("%s: the tracker did not move the center 0x%08h", name, logged_center[n]));
+    if (readbacks[n + 1] != logged_center[n + 1])
+      fail($sformatf("%s: CENTER read 0x%08h in frame %0d, which is binned with 0x%08h", name, readbacks[n + 1],
+                     n + 1, logged_center[n + 1]));
+
+    if (logged_center[n] == host) begin
+      outcome = USED_BY_FRAME;
+      if (word1 != kept)
+        fail($sformatf("%s: binned with the host value, word 1 is 0x%08h, expected 0x%08h", name, word1, kept));
+      if (logged_center[n + 1] != (kept & CENTER_BITS))
+        fail($sformatf("%s: frame %0d binned with 0x%08h, expected the update 0x%08h", name, n + 1,
+                       logged_center[n + 1], kept & CENTER_BITS));
+      return;
+    end
+
+    if (logged_center[n] != old) begin
+      fail($sformatf("%s: frame center 0x%08h, neither the old 0x%08h nor the host value 0x%08h", name,
+                     logged_center[n], old, host));
+      return;
+    end
+    if (word1 == discarded)
+      outcome = DISCARDED;
+    else if (word1 == kept && readbacks[n + 1] == host)
+      outcome = AFTER_UPDATE;
+    else if (word1 == ((kept & 32'hC000_0000) | host) && readbacks[n + 1] == host)
+      outcome = HOST_IN_WORD1;
+    else
+      fail($sformatf("%s: old center kept, word 1 is 0x%08h (update 0x%08h), CENTER reads 0x%08h, host value 0x%08h",
+                     name, word1, kept, readbacks[n + 1], host));
+    if (logged_center[n + 1] != host)
+      fail($sformatf("%s: host value 0x%08h lost, frame %0d binned with 0x%08h", name, host, n + 1,
+                     logged_center[n + 1]));
+  endtask
+
+  function automatic string outcome_letter(outcome_t outcome);
+    case (outcome)
+      USED_BY_FRAME: return "N";
+      DISCARDED: return "D";
+      AFTER_UPDATE: return "A";
+      HOST_IN_WORD1: return "H";
+      default: return "?";
+    endcase
+  endfunction
+
+  // Prints offset:outcome for a group and returns the count of each outcome.
+  task automatic report_group(int group, string title, output int counts[OUTCOMES]);
+    outcome_t outcome;
+    string    line;
+    for (int k = 0; k < OUTCOMES; k++)
+      counts[k] = 0;
+    line = "";
+    foreach (sweep_trials[i]) begin
+      if (sweep_trials[i].group != group)
+        continue;
+      check_sweep_trial(sweep_trials[i], outcome);
+      if (outcome != OUTCOMES)
+        counts[outcome]++;
+      line = {line, $sformatf(" %0d:%s", sweep_trials[i].offset, outcome_letter(outcome))};
+    end
+    $display("[%0t] %s:%s", $realtime, title, line);
+    $display("[%0t] %s: %0d used by frame N, %0d used from frame N+1 (%0d update discarded, %0d written after the update, %0d written after the update with the host value in word 1)",
+             $realtime, title, counts[USED_BY_FRAME], counts[DISCARDED] + counts[AFTER_UPDATE] + counts[HOST_IN_WORD1],
+             counts[DISCARDED], counts[AFTER_UPDATE], counts[HOST_IN_WORD1]);
+  endtask
+
+  function automatic bit offsets_reached(int group, int first, int last, output int missing);
+    bit seen;
+    for (int offset = first; offset <= last; offset++) begin
+      seen = 1'b0;
+      foreach (sweep_trials[i])
+        if (sweep_trials[i].group == group && sweep_trials[i].offset == offset)
+          seen = 1'b1;
+      if (!seen) begin
+        missing = offset;
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // SWEEP RUN
+  task automatic run_center_sweep();
+    int     counts[OUTCOMES];
+    int     missing;
+    int     tries;
+    int     discarded_offset;
+    int     after_offset;
+    int     coarse_first;
+    int     coarse_last;
+
+    record_log_mode = 1'b1;
+    log_accept_cycles = 1'b1;
+    watchdog_ns = $realtime + 9.0e6;
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    write_register(ADDR_TRACK_RINGS, SWEEP_RINGS);
+    write_register(ADDR_TRACK_GAIN, SWEEP_GAIN);
+    wait_commands_done();
+    sweep_last_start = core_ready_cycle + 20 - (FRAME_WORDS - 1 + SWEEP_GAP);
+    sweep_frame(PLAIN, 0, SWEEP_GAP, 0);
+
+    // word 0
+    for (int offset = -6; offset <= 6; offset++) begin
+      sweep_frame(AT_WORD0, offset, SWEEP_GAP, 0);
+      sweep_frame(PLAIN, 0, SWEEP_GAP, 0);
+    end
+    tries = 0;
+    while (!offsets_reached(0, -6, 6, missing) && tries < 4) begin
+      sweep_frame(AT_WORD0, missing, SWEEP_GAP, 0);
+      sweep_frame(PLAIN, 0, SWEEP_GAP, 0);
+      tries++;
+    end
+
+    // far from both boundaries
+    sweep_frame(AT_WORD0, 4000, SWEEP_GAP, 1);
+    sweep_frame(PLAIN, 0, SWEEP_GAP, 1);
+    sweep_frame(AT_WORD0, -1200, FAR_GAP, 1);
+    sweep_frame(PLAIN, 0, SWEEP_GAP, 1);
+
+    // update, coarse
+    coarse_first = sweep_frames;
+    for (int offset = 480; offset <= 736; offset += 16)
+      sweep_frame(AT_UPDATE, offset, SWEEP_GAP, 2);
+    coarse_last = sweep_frames - 1;
+    while (!logged_word1.exists(coarse_last))
+      step();
+    discarded_offset = 0;
+    after_offset = 0;
+    foreach (sweep_trials[i])
+      if (sweep_trials[i].group == 2) begin
+        if (logged_word1[sweep_trials[i].frame][29])
+          discarded_offset = sweep_trials[i].offset;
+        else if (after_offset == 0 && discarded_offset != 0)
+          after_offset = sweep_trials[i].offset;
+      end
+    if (discarded_offset == 0 || after_offset == 0 || !logged_word1[coarse_first][29] || logged_word1[coarse_last][29])
+      fail($sformatf("center sweep: host flag at the update does not change inside the window (last discarded %0d, first kept %0d)",
+                     discarded_offset, after_offset));
+
+    // update, every cycle around the change
+    for (int offset = discarded_offset - 2; offset <= after_offset + 2; offset++)
+      if (offset != discarded_offset && offset != after_offset)
+        sweep_frame(AT_UPDATE, offset, SWEEP_GAP, 2);
+    tries = 0;
+    while (!offsets_reached(2, discarded_offset - 2, after_offset + 2, missing) && tries < 4) begin
+      sweep_frame(AT_UPDATE, missing, SWEEP_GAP, 2);
+      tries++;
+    end
+    sweep_frame(PLAIN, 0, SWEEP_GAP, 2);
+    wait_sweep_done();
+
+    // verdicts
+    report_group(0, "center sweep at word 0", counts);
+    if (!offsets_reached(0, -6, 6, missing))
+      fail($sformatf("center sweep at word 0: offset %0d never reached", missing));
+    if (counts[USED_BY_FRAME] == 0 || counts[DISCARDED] + counts[AFTER_UPDATE] + counts[HOST_IN_WORD1] == 0)
+      fail("center sweep at word 0 does not straddle the shadow copy");
+    report_group(1, "center writes far from both boundaries", counts);
+    if (counts[USED_BY_FRAME] != 1 || counts[DISCARDED] != 1)
+      fail("center writes far from both boundaries: expected one used by frame N and one discarded update");
+    report_group(2, "center sweep at the update", counts);
+    if (!offsets_reached(2, discarded_offset - 2, after_offset + 2, missing))
+      fail($sformatf("center sweep at the update: offset %0d never reached", missing));
+    if (counts[DISCARDED] == 0 || counts[AFTER_UPDATE] + counts[HOST_IN_WORD1] == 0 || counts[USED_BY_FRAME] != 0)
+      fail("center sweep at the update does not straddle the tracker's update");
+    $display("[%0t] center sweep: %0d trials over %0d frames", $realtime, sweep_trials.size(), sweep_frames);
+  endtask
+
+  task automatic run_center();
+    run_case();
+    leave_case();
+    run_center_sweep();
+  endtask
