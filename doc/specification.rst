@@ -636,9 +636,22 @@ The flow has these checks:
   a grid that is not connected (the grid check of R16).
 - The chain stitching prints the scan report with each chain's length (R15).
 - After the clock tree and after global routing, the clock tree report gives
-  each clock's insertion delay, skew and worst clock pin slew. The scripts
-  that fail on these limits, the clock slew script on the first routed
-  database (R8) and the insertion delay script (R9), are still to be written,
-  and so is the hold histogram at the SRAM pins (R14).
+  each clock's insertion delay, skew and worst clock pin slew.
+
+Our own check scripts cover what the sign-off tool does not measure. Each
+prints a last line ``CHECK PASS`` or ``CHECK FAIL`` and fails when an input is
+missing:
+
+- a four-state Icarus simulation of the RTL in which no control output is
+  unknown after reset;
+- the slew at every pin of both clock trees at each corner and mode, against
+  0.5 ns (R8);
+- the insertion delay at the slow corner against 2.5 ns, with the lead of the
+  SRAM clock pins over the register leaves (R9, R14);
+- a hold slack histogram at every SRAM input at the fast and slow corners
+  (R14);
+- the starting utilization and the outline;
+- no shape on TopMetal2 in the GDS;
+- a scan shift simulation of the netlist through every chain (R15).
 - The IR report (R16) comes from the sign-off tool, fed at the assumed
   crossings until the chip's grid is fixed.
