@@ -3,16 +3,18 @@ SHELL       := /usr/bin/env bash
 
 NUM_CORES ?= 8
 WORK       = build/flow
-RESULTS    = $(WORK)/results/ihp-sg13g2/vdi/base
+VARIANT   ?= base
+RESULTS    = $(WORK)/results/ihp-sg13g2/vdi/$(VARIANT)
 SETTINGS   = $(WORK)/settings
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-       WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES)
+       WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(VARIANT)
 
 VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(shell python3 -c \
     'import json; print(*json.load(open("design.json"))["files"])'))
 
-.PHONY: all synth floorplan place flow check-flow check-floorplan early cases check-cases ci clean
+.PHONY: all synth floorplan place cts grt route final gds pictures signoff flow check-flow \
+        check-floorplan early cases check-cases ci clean
 
 all: flow
 
@@ -35,7 +37,7 @@ $(RESULTS)/1_synth.odb: $(VERILOG_FILES) flow/vdi.sdc $(SETTINGS)/common.mk \
                         $(SETTINGS)/libraries_and_corners.mk $(SETTINGS)/synthesis.mk
 	$(ORFS) clean_synth
 	$(ORFS) synth
-	python3 flow/count_cells.py $(WORK)/reports/ihp-sg13g2/vdi/base/synth_stat.txt
+	python3 flow/count_cells.py $(WORK)/reports/ihp-sg13g2/vdi/$(VARIANT)/synth_stat.txt
 
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -53,6 +55,57 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(SETTINGS)/placement.mk flow
                         flow/pins.tcl flow/scan_chains.tcl flow/place.tcl flow/detail_place.tcl
 	$(ORFS) clean_place
 	$(ORFS) place
+
+# CLOCK TREE
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(SETTINGS)/clock_tree.mk flow/vdi.sdc flow/cts_prepare.tcl \
+                      flow/cts.tcl flow/clock_report.tcl
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+
+# GLOBAL ROUTE
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(SETTINGS)/global_route.mk flow/global_route.tcl \
+                        flow/antennas.tcl flow/clock_report.tcl
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+
+# DETAILED ROUTE AND FILL
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(SETTINGS)/detailed_route.mk
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $@
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL DATABASE AND GDS
+final gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# PICTURES
+PICTURES = $(WORK)/pictures/$(VARIANT)
+
+pictures: $(PICTURES)/placed.png $(PICTURES)/cts.png $(PICTURES)/final.png
+
+$(PICTURES)/placed.png: $(RESULTS)/3_place.odb flow/picture.py
+$(PICTURES)/cts.png: $(RESULTS)/4_cts.odb flow/picture.py
+$(PICTURES)/final.png: $(RESULTS)/6_final.odb flow/picture.py
+
+$(PICTURES)/%.png:
+	python3 flow/picture.py $< $@
+
+$(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds
+
+# SIGN-OFF
+SIGNOFF_OUT ?= $(WORK)/signoff_full
+
+signoff: $(RESULTS)/6_final.gds
+	signoff run signoff/vdi.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT)
 
 # CHECKS
 flow: check-flow check-floorplan

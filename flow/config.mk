@@ -58,6 +58,42 @@ export SETUP_SLACK_MARGIN      = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# CLOCK TREE
+# The SRAM clock pins leave clk_core for the tree build and come back on
+# their own buffers, SRAM_CLOCK_LEAD ns ahead of their pin registers'
+# leaves. CTS_ARGS replaces the separate CTS settings, so it repeats them.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export CLOCK_SDC              = $(FLOW_DIR)/vdi.sdc
+export CTS_BUF_DISTANCE       = 400
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 100
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.06
+export SIGNOFF_SETUP_MARGIN   = 0.2
+export SRAM_CLOCK_BUFFER      = sg13g2_buf_8
+export SRAM_CLOCK_LEAD        = 0.5
+
+# GLOBAL ROUTE
+# Repair after global routing leaves out rebuffering, which strings chains
+# of rebuffer cells on this design. The slew and capacitance margins cover
+# sign-off's maximum RC.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+export SETUP_MOVE_SEQUENCE   = unbuffer,sizeup,swap,clone
+export SLEW_MARGIN           = 30
+export CAP_MARGIN            = 30
+
+# DETAILED ROUTE
+# Fill holds no decap cells, which break M1.b on this kit.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
+
 # CHECKS
 export FLOW_SDC      ?= $(FLOW_DIR)/vdi.sdc
 export PLACED_DB     ?= $(RESULTS_DIR)/3_place.odb

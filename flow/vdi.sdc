@@ -21,6 +21,10 @@ if {[info exists ::SIGNOFF_MODE]} {
     # resets that scan_mode selects are timed and repaired with the rest.
     # scan_mode itself is static in every mode, so paths from it are false.
     set_false_path -from [get_ports scan_mode]
+    # scan_en is static in both sign-off modes. Its own paths would be held
+    # here to the core period and the command crossing bound, which the
+    # tester's shift clock never asks for, so they are false.
+    set_false_path -from [get_ports scan_en]
     # With scan_mode high the command reset reaches cmd_ready through the
     # reset bypass. cmd_ready carries nothing in scan, so that path is false.
     set_false_path -from [get_ports rst_cmd_n] -to [get_ports cmd_ready]
