@@ -105,7 +105,10 @@ $(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds
 SIGNOFF_OUT ?= $(WORK)/signoff_full
 
 signoff: $(RESULTS)/6_final.gds
-	signoff run signoff/vdi.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT)
+	status=0; \
+	signoff run signoff/vdi.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks CHECK_DB=$(RESULTS)/6_final.odb CHECK_PARASITICS=$(RESULTS)/6_final.spef || status=1; \
+	exit $$status
 
 # CHECKS
 flow: check-flow check-floorplan
@@ -133,8 +136,51 @@ ci:
 	signoff run signoff/vdi.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) check-cases
 	bash tests/run_units.sh
+	$(MAKE) check-four-state
 	$(MAKE) flow
+	$(MAKE) check-floorplan-targets
 	$(MAKE) early
 
 clean:
 	rm -rf $(WORK)
+
+# OWN CHECKS
+# On the final database: make clock-checks CHECK_DB=$(RESULTS)/6_final.odb CHECK_PARASITICS=$(RESULTS)/6_final.spef
+CHECKS           = build/checks
+CHECK_DB         ?= $(RESULTS)/4_cts.odb
+CHECK_PARASITICS ?= placement
+
+.PHONY: check-four-state check-floorplan-targets check-clock-slew check-insertion-delay \
+        check-sram-hold check-topmetal2 check-scan-shift clock-checks own-checks
+
+check-four-state:
+	bash tests/checks/four_state.sh design.json $(CHECKS)/four_state
+
+check-floorplan-targets: $(RESULTS)/2_floorplan.odb
+	tests/checks/floorplan_targets.tcl $(RESULTS)/2_1_floorplan.odb
+
+check-clock-slew: $(CHECK_DB)
+	status=0; \
+	for corner in slow fast; do \
+	    tests/checks/clock_slew.tcl $< $$corner func flow/vdi.sdc $(CHECK_PARASITICS) || status=1; \
+	    tests/checks/clock_slew.tcl $< $$corner shift flow/vdi_scan.sdc $(CHECK_PARASITICS) || status=1; \
+	done; \
+	exit $$status
+
+check-insertion-delay: $(CHECK_DB)
+	tests/checks/insertion_delay.tcl $< slow func flow/vdi.sdc $(CHECK_PARASITICS)
+
+check-sram-hold: $(CHECK_DB)
+	status=0; for corner in fast slow; do \
+	    tests/checks/sram_hold.tcl $< $$corner func flow/vdi.sdc $(CHECK_PARASITICS) || status=1; done; \
+	exit $$status
+
+check-topmetal2: $(RESULTS)/6_final.gds
+	$(PYTHON_EXE) tests/checks/no_topmetal2.py $<
+
+check-scan-shift: $(CHECK_DB)
+	bash tests/checks/scan_shift.sh $< $(CHECKS)/scan_shift
+
+clock-checks: check-clock-slew check-insertion-delay check-sram-hold
+
+own-checks: check-four-state check-floorplan-targets clock-checks check-topmetal2 check-scan-shift
