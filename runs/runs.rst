@@ -12,8 +12,18 @@ Run   Stage reached            Commit   NUM_MASKS    WNS (ns)   TNS (ns)   Hold 
 R01   synthesis                da0c553  8, 4, 16     n/a        n/a        n/a        n/a      n/a   0.745 (8)    *First synthesis*
 R02   placement, first repair  da0c553  8            -0.638     -63.2      n/a        n/a      n/a   n/a          *Placement repair*
 R03   placement                c1351f3  4            -0.084     -0.391     -0.430     n/a      n/a   0.80         *Placement repair*
+R04   sign-off, first layout   n/a      4            -0.147     n/a        n/a        0        n/a   n/a          *Clock tree and routing*
+R05   placement                2390dcb  4            -0.877     -5.60      -0.428     n/a      n/a   0.80         *Clock tree and routing*
+R06   clock tree               2390dcb  4            -0.215     -0.495     +0.060     n/a      n/a   n/a          *Clock tree and routing*
+R07   global route             2390dcb  4            -0.099     -0.099     +0.060     0        n/a   n/a          *Clock tree and routing*
+R08   sign-off, routed         2390dcb  4            +0.101     0          +0.0058    0        0     0.878        *Clock tree and routing*
 ===== ======================== ======== ============ ========== ========== ========== ======== ===== ============ ===========================
 
-Hold in R03 is the worst at slow with ideal clocks, all at SRAM write
-inputs, which the clock tree's useful skew is planned to cover. Overflow and
+Hold in R03 and R05 is the worst at slow with ideal clocks, all at SRAM
+write inputs, which the clock tree's useful skew is planned to cover. From
+R06 on, hold is the worst at the fast corner. R04 is the first routed
+layout (the tree's clk_cmd root then drove 32 loads), made with flow files that
+were changed before they were committed; the flow was fixed and
+rerun from synthesis (R05 to R08) after an SDC change. DRC in R08 is the
+router's checker; the kit's deck has not run on that layout. Overflow and
 DRC are not measured before routing.
