@@ -15,6 +15,10 @@ proc sta::sta_warn {id message} {
     }
     sta::sta_warn_only $id $message
 }
+# The flow's own branch of the SDC leaves scan_en free with its paths false,
+# which leaves the scan enable pins without a check. The sign-off mode func
+# holds scan_en constant instead, so its constraints are the ones read here.
+set ::SIGNOFF_MODE func
 foreach sdc $::env(FLOW_SDC) {
     if {[catch {read_sdc $sdc} message]} {
         lappend failures "constraints in $sdc: $message"
