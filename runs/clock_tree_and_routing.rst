@@ -46,8 +46,10 @@ points (an estimate until the chip's grid is fixed). It failed electrical:
 Repair after global routing with 30% slew and capacitance margins did not
 clear these, and the cause is not found yet. Both stand in the open items.
 
+The bench then passed on the synthesized and final netlists from three
+random starts and from all ones (``--only gatesim``, 24 of 24 items).
+
 Not run on this layout: the kit's DRC deck (on the first layout its main,
 wells and four of six extra decks found nothing; two decks had not finished),
-gate-level simulation of the final netlist, the stricter antenna deck, and
-the antenna cells beside the SRAM pins. The hold margin at fast is only
+the stricter antenna deck, and the antenna cells beside the SRAM pins. The hold margin at fast is only
 5.8 ps, so the ECO's extra 20 ps will reopen hold endpoints.

@@ -36,6 +36,7 @@ from the runs named in `runs/runs.rst`; the RTL is that of commit a9b62c8
 | static IR drop per rail | 2% | 0.13% at assumed feed points (estimate) | R08 |
 | routing | no overflow, no DRC | 0 overflow, 0 router markers, 0 antenna | R07, R08 |
 | kit DRC deck | no marker | not run on the routed layout | open |
+| bench on the synthesized and final netlists, random and all-ones starts | every run passes | 24 of 24 | gatesim on the R08 layout |
 | coverage, lines and branches | 90% | passes | bench, commit 646aa09 |
 | mutants | 26 of 30, 14 of 20 | 25 of 30 (open), 18 of 20 | bench, commit 646aa09 |
 
@@ -51,15 +52,16 @@ Closed:
 - the flow through placement as CI runs it, with its checks, and
   `signoff run --early` on the placed database (PARTIAL, its best verdict);
 - clock tree, routing, fill and GDS; on the routed layout the sign-off tool's
-  timing, layout, logic and LVS checks pass except electrical.
+  timing, layout, logic and LVS checks pass except electrical, and the bench
+  passes on the synthesized and final netlists.
 
 Open:
 
 - electrical: 78 slew pins and 8 SRAM read-data capacitance pins (R08);
 - mutants: 25 of 30 caught in the main draw, the five survivors change no
   visible output (`signoff/pending` gives each reason);
-- the kit's DRC deck, gate-level simulation of the final netlist, goals,
-  record and faults have not run on the routed layout;
+- the kit's DRC deck, goals, record and faults have not run on the routed
+  layout;
 - the SRAM clock lead reaches 0.06 to 0.70 ns against the planned 0.5 ns,
   and the hold margin at fast is 5.8 ps, which the ECO's extra 20 ps would
   consume;
