@@ -96,7 +96,7 @@ Clocks and resets
   least 200 ns with both clocks running.
 - Either reset may also be used alone later, with the effects that
   *VDI block specification*, section Resets, gives.
-- After ``rst_core_n`` is released the block clears its SRAMs for 524 cycles
+- After ``rst_core_n`` is released the block clears its SRAMs for 525 cycles
   of ``clk_core``. A frame marker in that time is ignored with its whole
   frame and counted in IGNORED.
 - ``cmd_ready`` is low while either side is in reset, and ``out_valid`` is low
@@ -109,7 +109,7 @@ Pixel input
 
 The pixel lanes have no backpressure. A frame is 8,192 words followed by a
 gap of at least 700 cycles, and the block is ready for the next frame marker
-within 700 cycles of a normal frame's last word (578 in RTL simulation). A
+within 700 cycles of a normal frame's last word (579 in RTL simulation). A
 frame marker that comes earlier is ignored with its whole frame. The framing rules
 are given in *VDI block specification*, section Framing rules.
 

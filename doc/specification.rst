@@ -173,15 +173,15 @@ outside sums follow bin 511 through the same tree as a tagged slot, which is
 never written to the result SRAM nor seen by the mask integrator or the
 tracker.
 
-The tree has five register stages after the banks' data registers: the pair
-sums, their leg registers, the sums of two pairs, their leg registers and the
+The tree has six register stages after the banks' data registers: the lanes'
+tree inputs, the pair sums, their leg registers, the sums of two pairs, their leg registers and the
 root. Its sums widen from 25 bits in the lanes to 28 bits at the root, and
 bits 31:28 of every result SRAM word are zero. The sweep commands reach every
 bank through two register stages from the sequencer, so all banks read on the
 same edge.
 
 The pass sequencer goes through the idle, drain, sweep and finish phases of
-*Budget of the transfer gap*. Bin 511 leaves the root in cycle 8 of finish,
+*Budget of the transfer gap*. Bin 511 leaves the root in cycle 9 of finish,
 counting from 0. The tracker's update follows 39 cycles after bin 511,
 ``record_load`` 2 cycles after the update, and the pass is done in the next
 cycle. The drain is one cycle longer than the lane and bank pipelines need.
@@ -291,7 +291,7 @@ is 200 ns (8 cycles of ``clk_cmd``) with both clocks running.
 ``rst_core_n`` alone resets every register of the core domain, the
 configuration included, cuts any packet on the output stream (``out_valid``
 falls at once) and flushes the command FIFO. After its release every SRAM is
-cleared before the first frame can be taken. The clear after reset takes 522
+cleared before the first frame can be taken. The clear after reset takes 523
 cycles (512 bins, and the result SRAM's writes behind the adder tree), and it
 starts 2 cycles after the release, once the reset synchronizer has let go. A
 packet that the assembler is collecting is kept and completes after the core
@@ -347,14 +347,14 @@ input register and word delay to the pass sequencer       3
 idle, the sequencer sees the frame's end                  1
 drain of the lane and bin update pipelines                10
 sweep of bins 0 to 511 and the outside slot               513
-finish: tree, tracker update and record load              50
+finish: tree, tracker update and record load              51
 pass done clears the pending flag                         1
-total, against the 700-cycle gap                          578
+total, against the 700-cycle gap                          579
 ========================================================= ===========
 
 The total comes from RTL simulation, in which a frame marker 577 cycles
 after the last word was ignored and one 578 cycles after it was taken. The
-steps are read from the RTL and add up to it. This leaves 122 cycles of the
+steps are read from the RTL and add up to it. This leaves 121 cycles of the
 gap unused.
 
 The block is ready for the next frame marker at most 700 cycles after a

@@ -209,13 +209,15 @@ module bin_update (
 
   // TREE INPUT
   // Zero outside the sweep keeps the adder tree quiet while pixels are binned.
-  always_comb begin
+  // The register lets the leg to the pair adder, up to half a bank pitch
+  // away, take a whole cycle.
+  always_ff @(posedge clk) begin
     if (write_tag) begin
-      bin_sum = outside_sum;
+      bin_sum <= outside_sum;
     end else if (write_fetch) begin
-      bin_sum = data_register;
+      bin_sum <= data_register;
     end else begin
-      bin_sum = '0;
+      bin_sum <= '0;
     end
   end
 

@@ -41,14 +41,14 @@ module combine_unit (
   // word, one cycle later than the lane and bank pipelines require.
   localparam logic [9:0] DRAIN_LAST = 10'd9;
 
-  // Bin 511 leaves the root at step 8 of FINISH and the tracker strobes its
+  // Bin 511 leaves the root at step 9 of FINISH and the tracker strobes its
   // update 39 cycles later. The record is loaded after that strobe, with one
   // cycle spare.
-  localparam logic [9:0] FINISH_LAST = 10'd48;
+  localparam logic [9:0] FINISH_LAST = 10'd49;
 
-  localparam logic [9:0] CLEAR_LAST = 10'd521;  // result write of bin 511
+  localparam logic [9:0] CLEAR_LAST = 10'd522;  // result write of bin 511
   localparam logic [9:0] TAG_SLOT = 10'd512;
-  localparam int ROOT_DELAY = 8;                 // sweep register to root register
+  localparam int ROOT_DELAY = 9;                 // sweep register to root register
 
   // SEQUENCER
   typedef enum logic [2:0] {
