@@ -352,9 +352,11 @@ pass done clears the pending flag                         1
 total, against the 700-cycle gap                          579
 ========================================================= ===========
 
-The total comes from RTL simulation, in which a frame marker 577 cycles
-after the last word was ignored and one 578 cycles after it was taken. The
-steps are read from the RTL and add up to it. This leaves 121 cycles of the
+The total comes from RTL simulation. The framing run of the testbench
+searches for the first offset at which a frame marker is taken, and a marker
+578 cycles after the last word was ignored and one 579 cycles after it was
+taken (``FIGURE ready_cycles 579``). The steps are read from the RTL and add
+up to it. This leaves 121 cycles of the
 gap unused.
 
 The block is ready for the next frame marker at most 700 cycles after a

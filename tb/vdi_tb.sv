@@ -1164,6 +1164,7 @@ module vdi_tb;
     case (test_name)
       "center": run_center();
       "cut": run_cut();
+      "framing": run_framing();
       "resets": run_resets();
       default: run_case();
     endcase

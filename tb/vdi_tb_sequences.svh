@@ -374,6 +374,99 @@
              records_checked);
   endtask
 
+  // READY TIME
+  localparam int READY_EARLIEST = 550;
+  localparam int READY_LATEST   = 700;
+
+  // A normal frame, then a two-word marker frame whose word 0 is sampled the given number of
+  // edges after the normal frame's last word. Word 1 carries a misplaced line marker, so a
+  // taken marker frame is abandoned at once and an ignored one leaves only IGNORED behind.
+  task automatic ready_trial(int offset, output bit taken);
+    frame_t      f;
+    frame_t      marker;
+    logic [31:0] center;
+    logic [31:0] frames_before;
+    logic [31:0] ignored_before;
+    logic [31:0] abandoned_before;
+    logic [31:0] frames;
+    logic [31:0] ignored;
+    logic [31:0] abandoned;
+    longint      achieved;
+    string       when;
+    when = $sformatf("frame marker %0d cycles after the last word", offset);
+    wait_records_done();
+    read_register(ADDR_FRAME_COUNT, frames_before);
+    read_register(ADDR_IGNORED, ignored_before);
+    read_register(ADDR_ABANDONED, abandoned_before);
+    center = register_shadow[ADDR_CENTER];
+
+    f = bench_frame(next_frame_start(), 90 + offset % 9);
+    marker = bench_frame(f.start + FRAME_WORDS - 1 + offset, 99);
+    marker.len = 2;
+    marker.badline = 1;
+    frame_queue.push_back(f);
+    frame_queue.push_back(marker);
+    expect_record(f, int'(frames_before), center, center, 1'b0);
+    wait_frame_done();
+    achieved = frame_starts[frame_starts.size() - 1] - (frame_starts[frame_starts.size() - 2] + FRAME_WORDS - 1);
+    if (achieved != offset)
+      fail($sformatf("%s: the marker was driven %0d cycles after the last word", when, achieved));
+
+    repeat (10) step();
+    read_register(ADDR_FRAME_COUNT, frames);
+    read_register(ADDR_IGNORED, ignored);
+    read_register(ADDR_ABANDONED, abandoned);
+    if (frames != frames_before + 2)
+      fail($sformatf("%s: FRAME_COUNT went from %0d to %0d, expected two more", when, frames_before, frames));
+    taken = ignored == ignored_before;
+    if (taken && abandoned != abandoned_before + 1)
+      fail($sformatf("%s: not ignored (IGNORED %0d) but ABANDONED went from %0d to %0d", when, ignored,
+                     abandoned_before, abandoned));
+    if (!taken && (ignored != ignored_before + 1 || abandoned != abandoned_before))
+      fail($sformatf("%s: IGNORED went from %0d to %0d and ABANDONED from %0d to %0d", when, ignored_before,
+                     ignored, abandoned_before, abandoned));
+    if (taken)
+      $display("[%0t] %s: taken", $realtime, when);
+    else
+      $display("[%0t] %s: ignored", $realtime, when);
+    wait_records_done();
+  endtask
+
+  // The block must ignore a marker at the earliest offset and take one at the latest. Since
+  // it stays ready once it is ready, bisection then finds the first offset that is taken.
+  task automatic ready_search();
+    int early;
+    int late;
+    int middle;
+    bit taken;
+    early = READY_EARLIEST;
+    late = READY_LATEST;
+    ready_trial(late, taken);
+    if (!taken)
+      fail($sformatf("frame marker %0d cycles after a normal frame's last word was ignored", late));
+    ready_trial(early, taken);
+    if (taken)
+      fail($sformatf("frame marker %0d cycles after a normal frame's last word was taken", early));
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      ready_trial(middle, taken);
+      if (taken)
+        late = middle;
+      else
+        early = middle;
+    end
+    $display("[%0t] ready time: a frame marker %0d cycles after the last word is ignored, one %0d cycles after it is taken",
+             $realtime, early, late);
+    $display("FIGURE ready_cycles %0d", late);
+  endtask
+
+  task automatic run_framing();
+    run_case();
+    leave_case();
+    watchdog_ns = $realtime + 1.5e6;
+    ready_search();
+  endtask
+
   // RESETS
   task automatic expect_counters(logic [31:0] frames, string when);
     expect_register(ADDR_FRAME_COUNT, frames, {"FRAME_COUNT ", when});
