@@ -14,6 +14,13 @@ gds = "build/flow/results/ihp-sg13g2/vdi/$variant/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# READY TIME
+# The framing run measures the first cycle after a normal frame's last word
+# at which a frame marker is taken.
+[[goal]]
+figure = "bench_ready_cycles"
+max = 700
+
 # MODES
 [[mode]]
 name = "func"
@@ -144,3 +151,39 @@ sources.VSS = [
     ["TopMetal1", 4937.68, 609.68], ["TopMetal1", 5013.28, 609.68], ["TopMetal1", 5088.88, 609.68], ["TopMetal1", 5164.48, 609.68],
     ["TopMetal1", 5240.08, 609.68], ["TopMetal1", 5315.68, 609.68],
 ]
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/record_load_on_drop.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/read_pointer_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/center_write_at_word0.patch"
+fails = "bench:run/test=center"
+
+[[fault]]
+patch = "tests/faults/mask_outer_ring.patch"
+fails = "bench:run/test=geometry"
+
+[[fault]]
+patch = "tests/faults/reply_without_first.patch"
+fails = "bench:run/test=cut"
+
+[[fault]]
+patch = "tests/faults/hold_without_command_reset.patch"
+command = "bash tests/run_units.sh"
+says = "command_path seed 1: FAIL"
+
+[[fault]]
+patch = "tests/faults/model_mask_outer_ring.patch"
+command = "make check-cases"
+says = "diff -r tests/cases/"
+
+[[fault]]
+patch = "tests/faults/reply_slot_reset.patch"
+command = "make check-four-state"
+says = "unknown or missing after reset: cmd_ready"

@@ -64,8 +64,9 @@ echo "compiled with iverilog $compiled"
 grep -i 'sorry' "$log" | sed 's/^/iverilog: /'
 
 # SIMULATE
-vvp -n "$out/four_state.vvp" "+cycles=$cycles" >"$out/four_state.log" 2>&1
+timeout 900 vvp -n "$out/four_state.vvp" "+cycles=$cycles" >"$out/four_state.log" 2>&1
 status=$?
+[ $status -ne 124 ] || fail "vvp timed out after 900 s"
 grep -v 'finish called' "$out/four_state.log" | grep -v '^\s*$'
 [ $status -eq 0 ] || fail "vvp exited with $status"
 

@@ -86,6 +86,18 @@ module four_state_tb;
   int cycles = 4000;
   string failed = "";
 
+  // WATCHDOG
+  // A control output that stays unknown can keep the command side from ever
+  // taking a word, so the run ends with a verdict after twice its length.
+  initial begin
+    #1.0;
+    if (!$value$plusargs("cycles=%d", cycles))
+      cycles = 4000;
+    #(RESET_NS + 4.0 * CORE_HALF_NS * (cycles + 1000));
+    $display("FOUR_STATE FAIL unknown or missing after reset: watchdog, the run did not end");
+    $finish;
+  end
+
   initial begin
     if (!$value$plusargs("cycles=%d", cycles))
       cycles = 4000;
