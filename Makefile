@@ -10,11 +10,10 @@ SETTINGS   = $(WORK)/settings
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(VARIANT)
 
-VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(shell python3 -c \
-    'import json; print(*json.load(open("design.json"))["files"])'))
+RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 
 .PHONY: all synth floorplan place cts grt route final gds pictures signoff flow check-flow \
-        check-floorplan early cases check-cases ci clean
+        check-floorplan early cases check-cases ci clean FORCE
 
 all: flow
 
@@ -27,14 +26,31 @@ $(SETTINGS)/%.mk: flow/config.mk | $(SETTINGS)
 	    section == stage' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SETTINGS):
+# STAGE INPUTS
+# A stage restarts when the content of its inputs changes, not their dates,
+# since a fresh checkout dates every file anew. The checksums of each stage's
+# inputs are rewritten only when they differ.
+STAMPS = $(WORK)/stamps/$(VARIANT)
+
+INPUTS_synth     = design.json $(RTL_FILES) flow/vdi.sdc
+INPUTS_floorplan = flow/floorplan.tcl flow/scan_replace.tcl flow/tracks.tcl flow/macros.tcl flow/pdn.tcl
+INPUTS_place     = flow/vdi.pins flow/pins.tcl flow/scan_chains.tcl flow/place.tcl flow/detail_place.tcl
+INPUTS_cts       = flow/vdi.sdc flow/cts_prepare.tcl flow/cts.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl
+INPUTS_grt       = flow/global_route.tcl flow/antennas.tcl flow/clock_report.tcl
+INPUTS_route     = flow/extract.tcl flow/route_repair.tcl
+
+$(STAMPS)/%.sum: FORCE | $(STAMPS)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SETTINGS) $(STAMPS):
 	mkdir -p $@
 
 # SYNTHESIS
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_synth.odb: $(VERILOG_FILES) flow/vdi.sdc $(SETTINGS)/common.mk \
-                        $(SETTINGS)/libraries_and_corners.mk $(SETTINGS)/synthesis.mk
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum $(SETTINGS)/common.mk $(SETTINGS)/libraries_and_corners.mk \
+                        $(SETTINGS)/synthesis.mk
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	python3 flow/count_cells.py $(WORK)/reports/ihp-sg13g2/vdi/$(VARIANT)/synth_stat.txt
@@ -42,42 +58,43 @@ $(RESULTS)/1_synth.odb: $(VERILOG_FILES) flow/vdi.sdc $(SETTINGS)/common.mk \
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(SETTINGS)/floorplan.mk $(SETTINGS)/routing.mk \
-                            flow/floorplan.tcl flow/scan_replace.tcl flow/tracks.tcl flow/macros.tcl \
-                            flow/pdn.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum $(SETTINGS)/floorplan.mk \
+                            $(SETTINGS)/routing.mk
 	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+	$(ORFS) do-floorplan
 
 # PLACEMENT
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(SETTINGS)/placement.mk flow/vdi.pins \
-                        flow/pins.tcl flow/scan_chains.tcl flow/place.tcl flow/detail_place.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum $(SETTINGS)/placement.mk
 	$(ORFS) clean_place
-	$(ORFS) place
+	$(ORFS) do-place
 
 # CLOCK TREE
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(SETTINGS)/clock_tree.mk flow/vdi.sdc flow/cts_prepare.tcl \
-                      flow/cts.tcl flow/clock_report.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum $(SETTINGS)/clock_tree.mk
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 
 # GLOBAL ROUTE
 grt: $(RESULTS)/5_1_grt.odb
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(SETTINGS)/global_route.mk flow/global_route.tcl \
-                        flow/antennas.tcl flow/clock_report.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum $(SETTINGS)/global_route.mk
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 
-# DETAILED ROUTE AND FILL
+# DETAILED ROUTE, REPAIR AND FILL
+# The repair after routing reads parasitics extracted in a session of its
+# own, rewrites 5_2_route.odb, and fill follows.
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(SETTINGS)/detailed_route.mk
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum $(SETTINGS)/detailed_route.mk
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $@
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract run
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair run
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL DATABASE AND GDS
 final gds: $(RESULTS)/6_final.gds
@@ -102,11 +119,12 @@ $(PICTURES)/%.png:
 $(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds
 
 # SIGN-OFF
-SIGNOFF_OUT ?= $(WORK)/signoff_full
+SIGNOFF_OUT  ?= $(WORK)/signoff_full
+SIGNOFF_ARGS ?=
 
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/vdi.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/vdi.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks CHECK_DB=$(RESULTS)/6_final.odb CHECK_PARASITICS=$(RESULTS)/6_final.spef || status=1; \
 	exit $$status
 

@@ -90,7 +90,11 @@ export SLEW_MARGIN           = 30
 export CAP_MARGIN            = 30
 
 # DETAILED ROUTE
-# Fill holds no decap cells, which break M1.b on this kit.
+# The repair after routing covers sign-off's maximum RC at slow, about 11%
+# over the extraction that it reads. Fill holds no decap cells, which break
+# M1.b on this kit.
+export ROUTE_SLEW_MARGIN            = 30
+export ROUTE_CAP_MARGIN             = 20
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
 

@@ -77,21 +77,51 @@ utl::info FLW 162 "[llength $::taps] taps on the ungated clk_core tree."
 # the wire to the buffer (0.2 ns/mm) and the buffer's own delay, comes
 # closest to the leaves of the SRAM's data registers less SRAM_CLOCK_LEAD.
 # Loads on a tap stay within the fanout limit of 8.
+# The lanes at both ends of the strip have no tree net early enough within
+# 800 um, so a tap up to 1,600 um away is allowed there, with a repeater
+# half way that adds about 0.15 ns.
 proc choose_tap {x y target buffer_delay} {
-    set best ""
+    set best {}
     set best_cost 1e9
     foreach tap $::taps {
         lassign $tap net arrival tap_x tap_y
         if {[llength [$net getITerms]] >= 8} continue
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
-        if {$distance > 800} continue
-        set cost [expr {abs($arrival + 0.0002 * $distance + $buffer_delay - $target) + 0.00005 * $distance}]
+        if {$distance > 1600} continue
+        set repeater [expr {$distance > 800 ? 0.15 : 0.0}]
+        set cost [expr {abs($arrival + 0.0002 * $distance + $repeater + $buffer_delay - $target) + 0.00005 * $distance}]
         if {$cost < $best_cost} {
-            set best $net
+            set best [list $net $tap_x $tap_y $distance]
             set best_cost $cost
         }
     }
     return $best
+}
+
+proc connect_tap {buffer x y tap} {
+    set block [ord::get_db_block]
+    lassign $tap net tap_x tap_y distance
+    set name [$buffer getName]
+    set repeater [$block findInst ${name}_repeater]
+    if {$repeater ne "NULL"} {
+        set repeater_net [[$repeater findITerm X] getNet]
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $repeater_net
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    if {$distance <= 800} {
+        $input connect $net
+        return
+    }
+    set repeater [odb::dbInst_create $block [$buffer getMaster] ${name}_repeater]
+    $repeater setLocation [expr {($tap_x + $x) / 2}] [expr {($tap_y + $y) / 2}]
+    $repeater setPlacementStatus PLACED
+    set repeater_net [odb::dbNet_create $block ${name}_feed]
+    $repeater_net setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $repeater_net
+    $input connect $repeater_net
 }
 
 # Clock pin arrivals of the registers that capture A_DOUT, through
@@ -152,8 +182,7 @@ dict for {name iterms} $srams {
     foreach iterm $iterms {
         $iterm connect $sram_net
     }
-    set tap [choose_tap $x $y $target 0.2]
-    [$buffer findITerm A] connect $tap
+    connect_tap $buffer $x $y [choose_tap $x $y $target 0.2]
     dict set sram_taps $name [list $buffer $target $x $y $leaf]
     incr index
 }
@@ -166,9 +195,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     dict for {name entry} $sram_taps {
         lassign $entry buffer target x y leaf
         set buffer_delay [expr {[pin_arrival "$name/A_CLK"] - [pin_arrival "[$buffer getName]/A"]}]
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect [choose_tap $x $y $target $buffer_delay]
+        connect_tap $buffer $x $y [choose_tap $x $y $target $buffer_delay]
     }
     estimate_parasitics -placement
 }

@@ -1,3 +1,28 @@
+# SCAN OUTPUT BUFFERS
+# A chain can end anywhere along the strip, and global placement leaves its
+# output buffer beside the last flop, with up to 5 mm of wire to the pin on
+# the west edge that repair does not buffer on a port's net. Each buffer is
+# moved next to its pin, so that the long wire lies inside the block and is
+# repaired there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach port [get_ports scan_out*] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        utl::error FLW 152 "No buffer drives [get_full_name $port]."
+    }
+    set box [$bterm getBBox]
+    $driver setLocation [expr {[$box xMax] + 5 * $dbu}] [$box yMin]
+}
+estimate_parasitics -placement
+repair_design_helper
+
 # SETUP REPAIR
 # The stock flow repairs setup only after the clock tree. One pass here,
 # ahead of legalization, makes the placed timing worth reading.

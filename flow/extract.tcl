@@ -1,0 +1,8 @@
+# ROUTED PARASITICS
+# Extraction rewrites the routed wires in memory, so it runs in a session
+# of its own ahead of the repair after routing.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route.spef
