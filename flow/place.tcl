@@ -20,6 +20,48 @@ foreach port [get_ports scan_out*] {
     set box [$bterm getBBox]
     $driver setLocation [expr {[$box xMax] + 5 * $dbu}] [$box yMin]
 }
+# SRAM READ DATA BUFFERS
+# Repair buffers on the read data nets land up to 250 um out in the
+# channel, and the wire to them breaks the SRAM's 64 fF output limit at
+# sign-off's maximum RC. Every read data pin with a load farther than 60 um
+# drives its own buffer in front of the pin instead.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set read_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inward [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$inward > 0 ? [$box yMax] : [$box yMin]}]
+        set far 0
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} continue
+            lassign [[$load getInst] getLocation] load_x load_y
+            if {abs($load_x - $x) + abs($load_y - $y) > 60 * $dbu} {
+                set far 1
+            }
+        }
+        if {!$far} continue
+        set buffer [odb::dbInst_create $block $buffer_master "sram_read_buffer_$read_buffers"]
+        $buffer setLocation $x [expr {$y + $inward * round(($::env(SRAM_HALO) + 2) * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block "sram_read_$read_buffers"]
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} continue
+            $load disconnect
+            $load connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        incr read_buffers
+    }
+}
+utl::info FLW 153 "$read_buffers SRAM read data pins drive a buffer in front of the pin."
+global_connect
+
 estimate_parasitics -placement
 repair_design_helper
 

@@ -26,7 +26,7 @@ proc net_pins {} {
         set names {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend names [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]
+            lappend names [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]
         }
         dict set pins [$net getName] [lsort $names]
     }
@@ -40,6 +40,24 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 global_route -start_incremental
+
+# LONG NETS ON SMALL BUFFERS
+# Repair sizes buffers for the estimated wire, and a few small ones were
+# left driving nets several hundred microns long, such as the scan enable
+# of the clock gates. Each takes the largest buffer instead.
+set strong_master [[ord::get_db] findMaster sg13g2_buf_8]
+set upsized 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact {sg13g2_buf_1 sg13g2_buf_2} [[$inst getMaster] getName]] < 0} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] < 300 * [$block getDbUnitsPerMicron]} continue
+    $inst swapMaster $strong_master
+    incr upsized
+}
+utl::info FLW 172 "$upsized small buffers on long nets upsized."
+
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap"
@@ -79,6 +97,15 @@ utl::info FLW 171 "$touched nets are routed again."
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
     -drc_report_iter_step 5 -verbose 1
+# ANTENNAS
+# The nets routed again can break the antenna rules anew.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+        -drc_report_iter_step 5 -verbose 1
+    incr antenna_rounds
+}
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
     error "Design has unrouted nets."
