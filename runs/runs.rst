@@ -17,6 +17,14 @@ R05   placement                2390dcb  4            -0.877     -5.60      -0.42
 R06   clock tree               2390dcb  4            -0.215     -0.495     +0.060     n/a      n/a   n/a          *Clock tree and routing*
 R07   global route             2390dcb  4            -0.099     -0.099     +0.060     0        n/a   n/a          *Clock tree and routing*
 R08   sign-off, routed         2390dcb  4            +0.101     0          +0.0058    0        0     0.878        *Clock tree and routing*
+R09   placement                c0fdb0c  4            -0.070     -0.175     -0.431     n/a      n/a   n/a          *Repair after routing*
+R10   global route             c0fdb0c  4            +0.091     0          +0.059     0        n/a   n/a          *Repair after routing*
+R11   repair trial on R08      3aa68b1  4            +0.259     0          +0.029     0        0     n/a          *Repair after routing*
+R12   sign-off, routed         3aa68b1  4            +0.120     0          +0.053     0        0     n/a          *Repair after routing*
+R13   placement                640c3e8  4            -0.099     -0.271     -0.423     n/a      n/a   n/a          *Repair after routing*
+R13   clock tree               640c3e8  4            +0.156     0          +0.061     n/a      n/a   n/a          *Repair after routing*
+R13   global route             640c3e8  4            +0.097     0          +0.060     0        n/a   n/a          *Repair after routing*
+R13   repaired route (flow)    640c3e8  4            +0.386     0          +0.034     0        0     0.918        *Repair after routing*
 ===== ======================== ======== ============ ========== ========== ========== ======== ===== ============ ===========================
 
 Hold in R03 and R05 is the worst at slow with ideal clocks, all at SRAM
