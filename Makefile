@@ -155,6 +155,7 @@ ci:
 	$(MAKE) check-cases
 	bash tests/run_units.sh
 	$(MAKE) check-four-state
+	python3 tests/checks/product_bit.py 5
 	$(MAKE) flow
 	$(MAKE) check-floorplan-targets
 	$(MAKE) early
