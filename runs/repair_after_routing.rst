@@ -109,4 +109,40 @@ antenna nets                     2            0
 
 The SRAM clock lead at the tree was 0.20 to 0.64 ns over the nine SRAMs in
 R13 (lanes 0 and 7 at 0.20 and 0.24 ns), more than 0.05 ns short of the planned 0.5 ns at
-six of them. Hold at their inputs is met by repair instead.
+six of them. On the extracted final layout the insertion delay script reads
+the SRAM clock pins 0.35 to 0.50 ns ahead of the registers that capture
+their read data, at slow. Hold at the SRAM inputs is met with repair, worst
++0.062 ns at fast, and the latest register leaf is at 2.451 ns against the
+2.5 ns limit.
+
+Sign-off of R13
+---------------
+
+The whole run with ``--record`` passed every check that had finished,
+except mutants (open, 25 of 30) and electrical, which failed only on its
+two pending rows::
+
+  fail pending/slew/*: nothing fails under the pending row vdi:electrical:slew/*: remove the row
+
+We removed the rows. The kit's main DRC deck and four of its six extra
+decks found nothing. The other two extra decks had run for over 90 minutes
+on R13, and for over 2.5 hours on the R12 GDS, without finishing, and the
+sign-off tool allows them 9 hours at this patience. A second run of every
+check but drc on the same layout (R13b) gave::
+
+  SIGNOFF PARTIAL vdi (not signed off): 28 passed; open: mutants; not applicable: levels, record; not run: frozen, drc, rebuilt
+
+with electrical passing, goals 3 of 3 (``bench_ready_cycles`` 579), faults
+8 of 8, power 104.35 mW and 0.14% of static drop on each rail at the
+assumed feed points. Its figures are in ``runs/signoff.csv``.
+
+Stricter antenna deck
+---------------------
+
+The kit's antenna deck counts a gate as protected when any driver joins its
+net, even one that only a higher metal reaches. We ran a copy of the deck,
+made at run time with that credit removed, with KLayout on the R13 GDS (18
+minutes). It marks four gates, each at two poly fingers, with cumulative
+ratios of 201.4, 201.9, 207.1 and 225.9 against the limit of 200. The last
+one, at (2665.9, 611) um, stands above 220 and is open. The sign-off
+antenna check and the flow's own check pass on the same layout.

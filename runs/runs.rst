@@ -25,6 +25,7 @@ R13   placement                640c3e8  4            -0.099     -0.271     -0.42
 R13   clock tree               640c3e8  4            +0.156     0          +0.061     n/a      n/a   n/a          *Repair after routing*
 R13   global route             640c3e8  4            +0.097     0          +0.060     0        n/a   n/a          *Repair after routing*
 R13   repaired route (flow)    640c3e8  4            +0.386     0          +0.034     0        0     0.918        *Repair after routing*
+R13   sign-off, routed         640c3e8  4            +0.345     0          +0.038     0        0     0.918        *Repair after routing*
 ===== ======================== ======== ============ ========== ========== ========== ======== ===== ============ ===========================
 
 Hold in R03 and R05 is the worst at slow with ideal clocks, all at SRAM
@@ -35,3 +36,10 @@ were changed before they were committed; the flow was fixed and
 rerun from synthesis (R05 to R08) after an SDC change. DRC in R08 is the
 router's checker; the kit's deck has not run on that layout. Overflow and
 DRC are not measured before routing.
+
+R11 and the R13 row of the repaired route are the flow's own view after
+its extraction. R12 and R13 sign-off are whole runs of the sign-off tool
+with ``--record``; in R13 two extra DRC decks had not finished when the
+figures were taken, and R13b ran every check but drc on the same layout,
+with ``--record``. Both sign-off runs give a TNS of 0 in every mode at every
+corner. DRC in R09 to R13 is the router's checker.

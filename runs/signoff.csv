@@ -1,0 +1,17 @@
+name,figure,value
+vdi,bench_frame_cycles,8892
+vdi,bench_pixels_per_cycle,8
+vdi,bench_ready_cycles,579
+vdi,cell_area_um2,917542
+vdi,core_area_um2,4.11675e+06
+vdi,die_area_um2,4.25435e+06
+vdi,excepted_endpoints,3775
+vdi,exceptions,15
+vdi,hold_slack_ns,0.038453
+vdi,max_delays_ns,8
+vdi,period_ns,8.333
+vdi,power_mw,104.352
+vdi,setup_slack_ns,0.345295
+vdi,synth_cells,45311
+vdi,timed_endpoints,31977
+vdi,wire_length_um,2.47963e+06
