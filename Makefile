@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 
-.PHONY: all synth floorplan place cts grt route final gds pictures signoff flow check-flow \
+.PHONY: all synth floorplan place cts grt route final gds pictures eco handoff signoff flow check-flow \
         check-floorplan early cases check-cases ci clean FORCE
 
 all: flow
@@ -118,14 +118,58 @@ $(PICTURES)/%.png:
 
 $(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds
 
+# ECO
+# The production stepping's revision, a script on the final base database.
+# Its results stand beside the base's as flow variant eco.
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/vdi/eco
+ORFS_ECO    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+              WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco
+INPUTS_eco  = eco/eco.tcl eco/eco.mk eco/vdi_eco.sdc flow/vdi.sdc
+
+include eco/eco.mk
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(STAMPS)/eco.sum
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS_ECO) ECO_START=$(CURDIR)/$(RESULTS)/6_final.odb ECO_PARASITICS=$(CURDIR)/$(RESULTS)/6_final.spef \
+	    ECO_SDC=$(CURDIR)/eco/vdi_eco.sdc ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
+
+# HAND-OFF VIEWS
+# Abstract, netlists, constraints, parasitics and a timing model for each
+# corner, written from the final database. The SPEF is the flow's extraction
+# with the kit's nominal rules.
+HANDOFF       = build/handoff
+HANDOFF_VIEWS = lef verilog slow typ fast
+
+handoff: $(RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/vdi.gds
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/vdi.spef
+	cp flow/vdi.sdc $(HANDOFF)/vdi.sdc
+	cp flow/vdi_scan.sdc $(HANDOFF)/vdi_scan.sdc
+	for view in $(HANDOFF_VIEWS); do \
+	    flow/handoff.tcl $(RESULTS)/6_final.odb $(HANDOFF)/vdi.spef $(HANDOFF) $$view || exit 1; \
+	done
+
 # SIGN-OFF
 SIGNOFF_OUT  ?= $(WORK)/signoff_full
 SIGNOFF_ARGS ?=
 
-signoff: $(RESULTS)/6_final.gds
+ECO_SIGNOFF_OUT ?= $(WORK)/signoff_eco
+
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/vdi.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks CHECK_DB=$(RESULTS)/6_final.odb CHECK_PARASITICS=$(RESULTS)/6_final.spef || status=1; \
+	signoff run signoff/vdi_eco.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # CHECKS
@@ -168,9 +212,12 @@ clean:
 CHECKS           = build/checks
 CHECK_DB         ?= $(RESULTS)/4_cts.odb
 CHECK_PARASITICS ?= placement
+CHECK_SDC        ?= flow/vdi.sdc
+CHECK_SCAN_SDC   ?= flow/vdi_scan.sdc
 
 .PHONY: check-four-state check-floorplan-targets check-clock-slew check-insertion-delay \
-        check-sram-hold check-topmetal2 check-scan-shift clock-checks own-checks
+        check-sram-hold check-topmetal2 check-strict-antenna check-scan-shift clock-checks own-checks \
+        check-eco-figures eco-checks
 
 check-four-state:
 	bash tests/checks/four_state.sh design.json $(CHECKS)/four_state
@@ -181,25 +228,44 @@ check-floorplan-targets: $(RESULTS)/2_floorplan.odb
 check-clock-slew: $(CHECK_DB)
 	status=0; \
 	for corner in slow fast; do \
-	    tests/checks/clock_slew.tcl $< $$corner func flow/vdi.sdc $(CHECK_PARASITICS) || status=1; \
-	    tests/checks/clock_slew.tcl $< $$corner shift flow/vdi_scan.sdc $(CHECK_PARASITICS) || status=1; \
+	    tests/checks/clock_slew.tcl $< $$corner func $(CHECK_SDC) $(CHECK_PARASITICS) || status=1; \
+	    tests/checks/clock_slew.tcl $< $$corner shift $(CHECK_SCAN_SDC) $(CHECK_PARASITICS) || status=1; \
 	done; \
 	exit $$status
 
 check-insertion-delay: $(CHECK_DB)
-	tests/checks/insertion_delay.tcl $< slow func flow/vdi.sdc $(CHECK_PARASITICS)
+	tests/checks/insertion_delay.tcl $< slow func $(CHECK_SDC) $(CHECK_PARASITICS)
 
 check-sram-hold: $(CHECK_DB)
 	status=0; for corner in fast slow; do \
-	    tests/checks/sram_hold.tcl $< $$corner func flow/vdi.sdc $(CHECK_PARASITICS) || status=1; done; \
+	    tests/checks/sram_hold.tcl $< $$corner func $(CHECK_SDC) $(CHECK_PARASITICS) || status=1; done; \
 	exit $$status
 
 check-topmetal2: $(RESULTS)/6_final.gds
 	$(PYTHON_EXE) tests/checks/no_topmetal2.py $<
+
+check-strict-antenna: $(RESULTS)/6_final.gds
+	tests/checks/strict_antenna.sh $< vdi $(CHECKS)/strict_antenna
 
 check-scan-shift: $(CHECK_DB)
 	bash tests/checks/scan_shift.sh $< $(CHECKS)/scan_shift
 
 clock-checks: check-clock-slew check-insertion-delay check-sram-hold
 
-own-checks: check-four-state check-floorplan-targets clock-checks check-topmetal2 check-scan-shift
+own-checks: check-four-state check-floorplan-targets clock-checks check-topmetal2 check-scan-shift \
+            check-strict-antenna
+
+# ECO CHECKS
+# The clock, scan and antenna checks on the ECO layout with its own
+# constraints, and the touched cells and hold buffers against the base.
+check-eco-figures: $(ECO_RESULTS)/6_final.odb
+	tests/checks/eco_figures.tcl $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb
+
+eco-checks: $(ECO_RESULTS)/6_final.odb
+	status=0; \
+	$(MAKE) clock-checks CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_PARASITICS=$(ECO_RESULTS)/6_final.spef \
+	    CHECK_SDC=eco/vdi_eco.sdc CHECK_SCAN_SDC=eco/vdi_eco_scan.sdc || status=1; \
+	$(MAKE) check-eco-figures || status=1; \
+	bash tests/checks/scan_shift.sh $(ECO_RESULTS)/6_final.odb $(CHECKS)/scan_shift_eco || status=1; \
+	tests/checks/strict_antenna.sh $(ECO_RESULTS)/6_final.gds vdi $(CHECKS)/strict_antenna_eco || status=1; \
+	exit $$status

@@ -8,27 +8,38 @@ profile of 32 rings by 16 segments and into ``NUM_MASKS`` virtual detector
 sums, tracks the beam center, and sends one record a frame on a 32-bit
 valid/ready stream from its south edge. Configuration and readback travel as
 packets on a 16-bit command stream. The block is a hard macro of
-5,364.96 x 786.24 um in IHP SG13G2, built flat with nine two-port SRAMs, and
+5,385.12 x 790.02 um in IHP SG13G2, built flat with nine two-port SRAMs, and
 ``NUM_MASKS`` is 4. Its behaviour is given in *VDI block specification* and
 its ports, registers and packets in *VDI block interface*.
 
 Hand-off views
 --------------
 
-======================== ==========================================================
-View                     State
-======================== ==========================================================
-SDC                      in the repository, one file for mode ``func`` and one for
-                         mode ``shift``. Sign-off reads both, the flow the first.
-pin order                in the repository, read by the flow (see Pins below)
-synthesized netlist      ``make synth``, without scan chains
-placed database          ``make place``, with the scan chains stitched
-GDS, final netlist, SPEF ``make gds``, through the clock tree, routing and the
-                         finish stage. No run has reached this stage yet.
-LEF, Liberty             still to come
-======================== ==========================================================
+``make handoff`` writes every view into build/handoff from the final
+database. Each comes from the same run as the GDS.
 
-The block is not signed off yet.
+========================= ==========================================================
+View                      Content
+========================= ==========================================================
+``vdi.gds``               the layout, with fill, as sign-off reads it
+``vdi.lef``               abstract: outline, pins, obstructions on every used layer
+``vdi.v``                 final netlist, with scan chains and clock trees
+``vdi_power.v``           the same netlist with supply connections
+``vdi.sdc``               constraints of mode ``func``
+``vdi_scan.sdc``          constraints of mode ``shift``
+``vdi.spef``              parasitics, extracted with the kit's nominal rules
+``vdi_slow.lib``,         timing models at the slow, typical and fast corners, mode
+``vdi_typ.lib``,          ``func``, with propagated clocks and the extracted
+``vdi_fast.lib``          parasitics
+========================= ==========================================================
+
+The timing models are written without the SDC's input driving cell, so that
+the chip's own drivers are counted once. They include the 5% derates of the
+sign-off constraints. The kit's extraction rules are nominal only, so the
+SPEF holds nominal parasitics, and sign-off scales them for its slow and fast
+corners.
+
+The block is not signed off yet. The README gives its state.
 
 Power
 -----
@@ -60,19 +71,19 @@ edges and south to north on the west edge. A range such as
 coordinates.
 
 ======= ===================== ==========================================================
-Edge    Span (um)             Pins, in order
+Edge    Pin centers (um)      Pins, in order
 ======= ===================== ==========================================================
-north   x 705.57 to 1,164.56  ``pix_count[0:23]`` (lanes 0 and 1)
-north   x 1,870.05 to         ``pix_count[24:47]`` (lanes 2 and 3), ``pix_valid``,
-        2,329.04              ``pix_frame``, ``pix_line``
-north   x 3,034.53 to         ``pix_count[48:71]`` (lanes 4 and 5)
-        3,493.52
-north   x 4,199.01 to         ``pix_count[72:95]`` (lanes 6 and 7)
-        4,659.39
-south   x 10.08 to 582.32     ``cmd_valid``, ``cmd_ready``, ``cmd_data[0:15]``
-south   x 2,452.29 to         ``out_valid``, ``out_ready``, ``out_first``, ``out_last``,
-        2,911.28              ``out_data[0:31]``
-west    y 11.34 to 545.13     ``clk_cmd``, ``rst_cmd_n``, ``scan_in[12]``,
+north   x 724.32 to 1,151.04  ``pix_count[0:23]`` (lanes 0 and 1)
+north   x 1,891.20 to         ``pix_count[24:47]`` (lanes 2 and 3), ``pix_valid``,
+        2,322.24              ``pix_frame``, ``pix_line``
+north   x 3,062.88 to         ``pix_count[48:71]`` (lanes 4 and 5)
+        3,489.60
+north   x 4,232.16 to         ``pix_count[72:95]`` (lanes 6 and 7)
+        4,660.80
+south   x 40.32 to 554.40     ``cmd_valid``, ``cmd_ready``, ``cmd_data[0:15]``
+south   x 2,472.00 to         ``out_valid``, ``out_ready``, ``out_first``, ``out_last``,
+        2,910.72              ``out_data[0:31]``
+west    y 27.72 to 532.56     ``clk_cmd``, ``rst_cmd_n``, ``scan_in[12]``,
                               ``scan_out[12]``, ``scan_in[0:11]``, ``clk_core``,
                               ``rst_core_n``, ``scan_en``, ``scan_mode``,
                               ``scan_out[0:11]``
@@ -81,7 +92,7 @@ west    y 11.34 to 545.13     ``clk_cmd``, ``rst_cmd_n``, ``scan_in[12]``,
 The north edge holds 99 pins, the south edge 54 and the west edge 32. The
 pixel pins lie over the gaps between the north SRAMs, so the end-of-column
 logic must deliver each lane's counts to its own gap. The exact pin
-positions will come with the LEF.
+positions are in the LEF of the hand-off views.
 
 Clocks and resets
 -----------------

@@ -374,11 +374,11 @@ the floorplan step later gives every tied pin its own tie.
 ================================================= =======================
 Quantity                                          Value
 ================================================= =======================
-standard cells at ``NUM_MASKS`` 4                 0.766 mm2
+standard cells at ``NUM_MASKS`` 4                 0.782 mm2
 SRAMs, 9 x 685.49 x 219.77 um                     1.356 mm2
-core area at 52% starting utilization             4.081 mm2
-core at 7:1, rounded up to rows and sites         5,344.80 x 763.56 um
-die, margins of 10 um rounded up likewise         5,364.96 x 786.24 um
+core area at 52% starting utilization             4.111 mm2
+core at 7:1, rounded up to rows and sites         5,364.96 x 767.34 um
+die, margins of 10 um rounded up likewise         5,385.12 x 790.02 um
 ================================================= =======================
 
 SRAMs
@@ -387,29 +387,29 @@ SRAMs
 The nine SRAMs stand in two rows and are never rotated. The north row is
 placed in R0 against the top core edge, with its pins facing south, and the
 south row in MX against the bottom core edge, with its pins facing north.
-Between the rows lies the logic channel, 763.56 - 2 x 219.77 = 324.02 um tall.
+Between the rows lies the logic channel, 767.34 - 2 x 219.77 = 327.80 um tall.
 The columns alternate between the rows at a pitch of
-(5,344.80 - 685.49) / 8 = 582.41 um, rounded down to the 0.48 um site, which
-gives 582.24 um. Lane 7 is placed flush with the east core edge.
+(5,364.96 - 685.49) / 8 = 584.93 um, rounded down to the 0.48 um site, which
+gives 584.64 um. Lane 7 is placed flush with the east core edge.
 
 ====== ===== =========== ========== ========
 Column Row   Orientation x (um)     y (um)
 ====== ===== =========== ========== ========
-lane 0 north R0          10.08      555.13
-lane 1 south MX          592.32     11.34
-lane 2 north R0          1,174.56   555.13
-lane 3 south MX          1,756.80   11.34
-result north R0          2,339.04   555.13
-lane 4 south MX          2,921.28   11.34
-lane 5 north R0          3,503.52   555.13
-lane 6 south MX          4,085.76   11.34
-lane 7 north R0          4,669.39   555.13
+lane 0 north R0          10.08      558.91
+lane 1 south MX          594.72     11.34
+lane 2 north R0          1,179.36   558.91
+lane 3 south MX          1,764.00   11.34
+result north R0          2,348.64   558.91
+lane 4 south MX          2,933.28   11.34
+lane 5 north R0          3,517.92   558.91
+lane 6 south MX          4,102.56   11.34
+lane 7 north R0          4,689.55   558.91
 ====== ===== =========== ========== ========
 
 The coordinates are the lower left corners in the die. Every SRAM has a halo
 of 10 um in which the rows are cut, so that no cell stands in front of its
 pins or against its supply straps. A gap between two SRAMs of one row is
-about 479 um wide, 459 um inside the halos, and lies across the channel from
+about 484 um wide, 464 um inside the halos, and lies across the channel from
 an SRAM of the other row.
 
 No placement region is set. We expect the placer to put each bank's bin
@@ -557,6 +557,28 @@ Clock tree
   3:1 multiplexer and 25-bit adder can afford.
 - Base hold repair keeps a margin of at least 20 ps above the 40 ps
   uncertainty, so that the ECO's 60 ps reopens few endpoints.
+
+ECO revision
+------------
+
+The production stepping takes the ECO revision ``vdi_eco``, and the
+engineering run takes the base layout. The chip's clock owner raises the hold
+uncertainty to 60 ps after the jitter review, and the reliability review
+lowers the maximum transition to 0.75 ns against hot-carrier aging. The RTL,
+the SRAMs, the pins, the power grid and the clock tree stay as in the base
+layout. Cells may be added, resized or moved, at most 4% of them, and hold
+buffers must stay under 8% of the cell area. Setup slack must stay
+non-negative in both modes, and the revision must stay equivalent to the
+frozen RTL.
+
+The revision is a script on the final base database. It removes the fill,
+repairs slew, capacitance and hold against the new constraints on the base
+flow's extracted parasitics, and recovers setup by sizing and pin swaps
+alone. Only new and resized cells are legalized, the nets whose pins changed
+and the clock trunk are routed again, antennas are repaired and the fill is
+placed anew. Its sign-off configuration includes the base's limits, reads the
+ECO constraints in both modes and holds the ports, pins, outline, clock tree
+and logic to the base layout.
 
 Verification plan
 -----------------

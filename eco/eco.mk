@@ -1,0 +1,7 @@
+# REPAIR MARGINS
+# On the base layout the flow's own view reads no slew over 0.75 ns, where
+# sign-off's slow corner at maximum RC reads up to 0.82 ns, so the ECO
+# repairs slew to 20% under the limit. Hold keeps 30 ps over the 60 ps
+# uncertainty for the nets that are routed again.
+ECO_SLEW_MARGIN = 20
+ECO_HOLD_MARGIN = 0.03
