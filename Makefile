@@ -164,12 +164,22 @@ SIGNOFF_ARGS ?=
 
 ECO_SIGNOFF_OUT ?= $(WORK)/signoff_eco
 
+# Both runs take hours, mostly in the kit's DRC decks, so they run side by
+# side with their output in their own logs, and each log is printed when
+# its run ends.
 signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/vdi.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	mkdir -p $(WORK); \
+	signoff run signoff/vdi.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
+	    > $(WORK)/signoff_base.log 2>&1 & base=$$!; \
+	signoff run signoff/vdi_eco.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
+	    > $(WORK)/signoff_eco.log 2>&1 & eco=$$!; \
 	$(MAKE) own-checks CHECK_DB=$(RESULTS)/6_final.odb CHECK_PARASITICS=$(RESULTS)/6_final.spef || status=1; \
-	signoff run signoff/vdi_eco.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	wait $$base || status=1; \
+	cat $(WORK)/signoff_base.log; \
+	wait $$eco || status=1; \
+	cat $(WORK)/signoff_eco.log; \
 	exit $$status
 
 # CHECKS

@@ -49,6 +49,26 @@ set pins_before [net_pins]
 # swaps, so that no path gains a buffer.
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+
+# NEW BUFFERS ON LONG NETS
+# The nets that repair_design creates have no parasitics in this session,
+# so it sizes their buffers for no wire at all, and a 1x buffer was left
+# driving 600 um (ECO run E1). Each new buffer takes a size by the span of
+# the net that it drives.
+set upsized 0
+foreach inst [$block getInsts] {
+    if {[dict exists $base_cells [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_buf_(\d+)$} $master -> strength]} continue
+    set box [[[$inst findITerm X] getNet] getTermBBox]
+    set span [expr {double([$box dx] + [$box dy]) / $dbu}]
+    set wanted [expr {$span > 300 ? 8 : ($span > 100 ? 4 : $strength)}]
+    if {$wanted > $strength} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$wanted]
+        incr upsized
+    }
+}
+utl::info FLW 183 "$upsized new buffers upsized for the span of their nets."
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap"
 report_state "Repaired on base wires"
