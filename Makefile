@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 
-.PHONY: all synth floorplan place cts grt route final gds pictures eco handoff signoff flow check-flow \
+.PHONY: all synth floorplan place cts grt route final gds pictures eco handoff handoff-eco signoff flow check-flow \
         check-floorplan early cases check-cases ci clean FORCE
 
 all: flow
@@ -142,21 +142,28 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(STAMPS)/eco.sum
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS
-# Abstract, netlists, constraints, parasitics and a timing model for each
-# corner, written from the final database. The SPEF is the flow's extraction
-# with the kit's nominal rules.
-HANDOFF       = build/handoff
-HANDOFF_VIEWS = lef verilog slow typ fast
+# Abstract, netlists, plain constraints for both modes, parasitics and a
+# timing model for each corner, written from a final database. The SPEF is
+# the flow's extraction with the kit's nominal rules. make handoff-eco
+# writes the ECO revision's views.
+HANDOFF = build/handoff
+
+define handoff_views
+	mkdir -p $(2)
+	cp $(1)/6_final.gds $(2)/vdi.gds
+	cp $(1)/6_final.spef $(2)/vdi.spef
+	flow/handoff.tcl $(1)/6_final.odb $(2)/vdi.spef $(3) $(2) sdc:vdi
+	flow/handoff.tcl $(1)/6_final.odb $(2)/vdi.spef $(4) $(2) sdc:vdi_scan
+	for view in lef verilog slow typ fast; do \
+	    flow/handoff.tcl $(1)/6_final.odb $(2)/vdi.spef $(2)/vdi.sdc $(2) $$view || exit 1; \
+	done
+endef
 
 handoff: $(RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/vdi.gds
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/vdi.spef
-	cp flow/vdi.sdc $(HANDOFF)/vdi.sdc
-	cp flow/vdi_scan.sdc $(HANDOFF)/vdi_scan.sdc
-	for view in $(HANDOFF_VIEWS); do \
-	    flow/handoff.tcl $(RESULTS)/6_final.odb $(HANDOFF)/vdi.spef $(HANDOFF) $$view || exit 1; \
-	done
+	$(call handoff_views,$(RESULTS),$(HANDOFF)/base,flow/vdi.sdc,flow/vdi_scan.sdc)
+
+handoff-eco: $(ECO_RESULTS)/6_final.gds
+	$(call handoff_views,$(ECO_RESULTS),$(HANDOFF)/eco,eco/vdi_eco.sdc,eco/vdi_eco_scan.sdc)
 
 # SIGN-OFF
 SIGNOFF_OUT  ?= $(WORK)/signoff_full

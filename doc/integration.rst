@@ -15,8 +15,9 @@ its ports, registers and packets in *VDI block interface*.
 Hand-off views
 --------------
 
-``make handoff`` writes every view into build/handoff from the final
-database. Each comes from the same run as the GDS.
+``make handoff`` writes the views of the base layout into build/handoff/base,
+and ``make handoff-eco`` those of the ECO revision into build/handoff/eco.
+Each set comes from one final database.
 
 ========================= ==========================================================
 View                      Content
@@ -25,19 +26,21 @@ View                      Content
 ``vdi.lef``               abstract: outline, pins, obstructions on every used layer
 ``vdi.v``                 final netlist, with scan chains and clock trees
 ``vdi_power.v``           the same netlist with supply connections
-``vdi.sdc``               constraints of mode ``func``
-``vdi_scan.sdc``          constraints of mode ``shift``
+``vdi.sdc``               constraints of mode ``func``, scan controls held at 0
+``vdi_scan.sdc``          constraints of mode ``shift``, scan controls held at 1
 ``vdi.spef``              parasitics, extracted with the kit's nominal rules
 ``vdi_slow.lib``,         timing models at the slow, typical and fast corners, mode
 ``vdi_typ.lib``,          ``func``, with propagated clocks and the extracted
 ``vdi_fast.lib``          parasitics
 ========================= ==========================================================
 
-The timing models are written without the SDC's input driving cell, so that
-the chip's own drivers are counted once. They include the 5% derates of the
-sign-off constraints. The kit's extraction rules are nominal only, so the
-SPEF holds nominal parasitics, and sign-off scales them for its slow and fast
-corners.
+The SDC files are written out by the timer as plain SDC, with the port
+delays referred to the register clock pins that define the mean arrival.
+The timing models leave out the SDC's input driving cell, so that the chip's
+own drivers are counted once, and they include the 5% derates. The kit's
+extraction rules are nominal only, so the SPEF holds nominal parasitics.
+The production stepping takes the ECO revision's views, the engineering run
+the base's.
 
 The block is not signed off yet. The README gives its state.
 

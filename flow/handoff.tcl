@@ -1,9 +1,9 @@
 #!/bin/sh
-# usage: handoff.tcl ODB SPEF OUT_DIR VIEW   (VIEW: lef, verilog, or the corner of a Liberty view) \
+# usage: handoff.tcl ODB SPEF SDC OUT_DIR VIEW   (VIEW: lef, verilog, sdc:NAME, or the corner of a Liberty view) \
 export HANDOFF_ARGS="$*"; exec openroad -exit -no_init -no_splash -threads 4 "$0"
 
-lassign $::env(HANDOFF_ARGS) odb spef out_dir view
-foreach path [list $odb $spef] {
+lassign $::env(HANDOFF_ARGS) odb spef sdc out_dir view
+foreach path [list $odb $spef $sdc] {
     if {![file isfile $path]} {
         puts stderr "handoff: no file $path"
         exit 1
@@ -34,6 +34,17 @@ if {$view eq "verilog"} {
     write_verilog -include_pwr_gnd $out_dir/vdi_power.v
     exit 0
 }
+
+# CONSTRAINTS
+# Written out as plain SDC, as sign-off reads them for its mode, so that
+# they need none of the project's helper scripts.
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE handoff
+if {[regexp {^sdc:(\w+)$} $view -> name]} {
+    read_sdc $sdc
+    write_sdc -no_timestamp $out_dir/$name.sdc
+    exit 0
+}
 if {![dict exists $corner_libraries $view]} {
     puts stderr "handoff: unknown view $view"
     exit 1
@@ -45,7 +56,7 @@ if {![dict exists $corner_libraries $view]} {
 # constraints, because the model would count it into every arc and the
 # integrator applies its own drivers.
 set constraints [open $out_dir/model_$view.sdc w]
-set source [open flow/vdi.sdc]
+set source [open $sdc]
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* $line]} {
         puts $constraints $line
@@ -53,8 +64,6 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $constraints
-set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
 read_sdc $out_dir/model_$view.sdc
 read_spef $spef
 write_timing_model -library_name vdi_$view $out_dir/vdi_$view.lib
