@@ -412,12 +412,15 @@ pins or against its supply straps. A gap between two SRAMs of one row is
 about 484 um wide, 464 um inside the halos, and lies across the channel from
 an SRAM of the other row.
 
-No placement region is set. We expect the placer to put each bank's bin
-update logic along its own pin edge, with its geometry lane beside it, and
-the register file by the output stream. The signals that run along the strip
-(the frame's center, the sweep commands and the long legs of the adder tree)
-are registered on the way, as *Beam center and host writes* and *Passes*
-describe.
+Each bank's bin update logic is to lie along its own pin edge, with its geometry
+lane beside it, and the register file by the output stream. The signals that
+run along the strip (the frame's center, the sweep commands and the long legs
+of the adder tree) are registered on the way, as *Beam center and host
+writes* and *Passes* describe. No placement region is set yet, and in the
+current layout the placer spreads the logic over the middle of the channel
+and into the gaps, so the banks at both ends lie farthest from their logic.
+A buffer stands in front of every SRAM read data pin whose load lies more
+than 60 um away. Placement guides for each bank's logic are still to come.
 
 Pins
 ~~~~
