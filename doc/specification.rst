@@ -679,6 +679,14 @@ missing:
   (R14);
 - the starting utilization and the outline;
 - no shape on TopMetal2 in the GDS;
-- a scan shift simulation of the netlist through every chain (R15).
-- The IR report (R16) comes from the sign-off tool, fed at the assumed
-  crossings until the chip's grid is fixed.
+- a scan shift simulation of the netlist through every chain (R15);
+- the kit's antenna deck, made stricter at run time so that diffusion which
+  only a higher metal joins protects no gate, against a cumulative ratio of
+  220;
+- for the ECO revision, the cells added, removed, resized or moved against
+  the base layout (at most 4%), the hold buffers' share of the cell area
+  (under 8%) and the SRAMs' places.
+
+The IR report (R16) comes from the sign-off tool, fed at the assumed
+crossings until the chip's grid is fixed. ``make signoff`` runs the sign-off
+tool on the base and the ECO revision and these scripts on both layouts.
