@@ -105,7 +105,8 @@ plusarg (``test=NAME``).
        reopens them
      - SRAM clock pins about 0.5 ns early as documented useful skew; hold
        margin
-     - hold histogram at the SRAM pins after the tree
+     - hold histogram at the SRAM pins after the tree and on the final base
+       and ECO layouts; ECO sign-off with 60 ps
    * - R15 chain length
      - minor
      - Nine chains exceed 800 flops
