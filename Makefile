@@ -173,7 +173,9 @@ ECO_SIGNOFF_OUT ?= $(WORK)/signoff_eco
 
 # Both runs take hours, mostly in the kit's DRC decks, so they run side by
 # side with their output in their own logs, and each log is printed when
-# its run ends.
+# its run ends. Make runs a recipe line that names $(MAKE) even under -n,
+# so these lines call it by another name and a dry run starts nothing.
+SUBMAKE = $(MAKE)
 signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 	status=0; \
 	mkdir -p $(WORK); \
@@ -181,8 +183,8 @@ signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 	    > $(WORK)/signoff_base.log 2>&1 & base=$$!; \
 	signoff run signoff/vdi_eco.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
 	    > $(WORK)/signoff_eco.log 2>&1 & eco=$$!; \
-	$(MAKE) own-checks CHECK_DB=$(RESULTS)/6_final.odb CHECK_PARASITICS=$(RESULTS)/6_final.spef || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	$(SUBMAKE) own-checks CHECK_DB=$(RESULTS)/6_final.odb CHECK_PARASITICS=$(RESULTS)/6_final.spef || status=1; \
+	$(SUBMAKE) eco-checks || status=1; \
 	wait $$base || status=1; \
 	cat $(WORK)/signoff_base.log; \
 	wait $$eco || status=1; \
@@ -280,9 +282,9 @@ check-eco-figures: $(ECO_RESULTS)/6_final.odb
 
 eco-checks: $(ECO_RESULTS)/6_final.odb
 	status=0; \
-	$(MAKE) clock-checks CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_PARASITICS=$(ECO_RESULTS)/6_final.spef \
+	$(SUBMAKE) clock-checks CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_PARASITICS=$(ECO_RESULTS)/6_final.spef \
 	    CHECK_SDC=eco/vdi_eco.sdc CHECK_SCAN_SDC=eco/vdi_eco_scan.sdc || status=1; \
-	$(MAKE) check-eco-figures || status=1; \
+	$(SUBMAKE) check-eco-figures || status=1; \
 	bash tests/checks/scan_shift.sh $(ECO_RESULTS)/6_final.odb $(CHECKS)/scan_shift_eco || status=1; \
 	tests/checks/strict_antenna.sh $(ECO_RESULTS)/6_final.gds vdi $(CHECKS)/strict_antenna_eco || status=1; \
 	exit $$status

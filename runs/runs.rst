@@ -26,6 +26,11 @@ R13   clock tree               640c3e8  4            +0.156     0          +0.06
 R13   global route             640c3e8  4            +0.097     0          +0.060     0        n/a   n/a          *Repair after routing*
 R13   repaired route (flow)    640c3e8  4            +0.386     0          +0.034     0        0     0.918        *Repair after routing*
 R13   sign-off, routed         640c3e8  4            +0.345     0          +0.038     0        0     0.918        *Repair after routing*
+R13c  sign-off, whole (1.6d)    640c3e8  4            +0.345     0          +0.038     0        n/a   0.918        *Whole sign-off, clean rebuild and ECO*
+R14   clean rebuild, sign-off  28e95ec  4            +0.345     0          +0.038     0        n/a   0.918        *Whole sign-off, clean rebuild and ECO*
+R15   antenna trial, route     n/a      4            +0.452     0          +0.050     0        0     n/a          *Whole sign-off, clean rebuild and ECO*
+R16   ECO, sign-off            cf523dc  4            +0.344     0          +0.016     0        n/a   0.918        *Whole sign-off, clean rebuild and ECO*
+R17   ECO, sign-off            697f786  4            +0.345     0          +0.016     0        n/a   0.918        *Whole sign-off, clean rebuild and ECO*
 ===== ======================== ======== ============ ========== ========== ========== ======== ===== ============ ===========================
 
 Hold in R03 and R05 is the worst at slow with ideal clocks, all at SRAM
@@ -43,3 +48,14 @@ with ``--record``; in R13 two extra DRC decks had not finished when the
 figures were taken, and R13b ran every check but drc on the same layout,
 with ``--record``. Both sign-off runs give a TNS of 0 in every mode at every
 corner. DRC in R09 to R13 is the router's checker.
+
+R13c repeats the whole sign-off of R13 with signoff 1.6d. R14 is
+``make signoff`` on a clean clone, whose layout is byte for byte R13's; its
+drc was stopped. R15 is a trial of the flow with diodes at the SRAM inputs,
+built at 6 threads from a copy of the flow that is not committed, and its
+row is the flow's own view after the repair. R16 and R17 are the ECO
+revision on the R13 database, timed with 60 ps of hold uncertainty; R16
+failed electrical and its sign-off was stopped after that. The DRC column of
+R13c and R17 is empty because neither run's kit deck ended: in R13c five of
+six extra decks and the main deck found nothing, in R17 four of six and the
+main deck.

@@ -1,0 +1,153 @@
+Whole sign-off, clean rebuild and ECO
+=====================================
+
+Whole sign-off of R13 (R13c)
+----------------------------
+
+We ran ``signoff run signoff/vdi.toml`` once more on the R13 layout with
+signoff 1.6d. Every check other than drc and mutants gave the figures of
+R13b. Mutants stay at 25 of 30 in the main draw::
+
+  OPEN  mutants      1 of 2 items passed, 413 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The tool's own proofs show why the five survivors stay. Its equivalence
+proof of mutant 19 (a low bit of lane 5's tangent product) stops at its 20 s
+CPU limit without an answer, although ``tests/checks/product_bit.py`` finds no
+operand pair whose segment that bit changes. Its set-aside proofs for the
+two clock gate test enables (mutants 8 and 12) stop at their 15 s limit, and
+for mutants 7 and 23 they find SRAM pins changed. The pending row gives each
+case.
+
+The kit's main DRC deck (front end, back end, wells) and five of its six
+extra decks found nothing on the R13 GDS. The extra decks run flat on one
+thread each. Deck 0 (181 rules: wells, active, poly, implants, contacts,
+seal ring, pads, MIM) took 16,717 s::
+
+  Number of DRC errors for maximum rule set: 0
+  KLayout DRC run for maximum ruleSet completed in 16716.71 seconds
+
+Deck 4 (the latch-up rules LU.c and LU.c1) had run for five hours without
+finishing when this record was written, so R13c has no verdict yet. The
+tool allows each deck nine hours at this patience.
+
+Clean rebuild (R14)
+-------------------
+
+``make signoff`` ran on a fresh clone of commit 28e95ec with its own build
+folder. Synthesis to GDS took 76 minutes at 8 threads, and the final DEF is
+byte for byte the DEF of R13, so the flow repeats exactly at a fixed thread
+count. The repair after routing printed the same lines as in R13::
+
+  [INFO FLW-0171] 886 nets are routed again.
+  [INFO FLW-0170] Repaired: 0 slew, 0 capacitance violations; setup 0.386 ns, hold 0.034 ns
+
+Every sign-off check up to and including LVS passed as in R13c. We stopped
+its drc after 16 minutes, because the layout is the one that R13c was
+checking, and the machine was needed for the ECO. The own check scripts then
+ran and passed: four-state simulation, floorplan targets, clock-pin slew at
+both corners in both modes, insertion delay, SRAM hold, no TopMetal2, and
+the scan shift through all thirteen chains (7,378 flops). The whole
+``make signoff`` took 108 minutes with its drc cut short.
+
+Antenna diodes at the SRAM inputs (R15, trial)
+----------------------------------------------
+
+``tests/checks/strict_antenna.sh`` runs the kit's antenna deck without the
+credit that it gives a gate for diffusion that only a higher metal joins. On
+R13 it marks four gates, all inside SRAMs behind address and data pins::
+
+     225.9  polygon: (2665.82,612.46;2665.82,613.02;2665.95,613.02;2665.95,612.46)
+     207.1  polygon: (2108.21,178.6;2108.21,179.585;2108.34,179.585;2108.34,178.6)
+     201.9  polygon: (2230.22,479.05;2230.22,479.47;2230.35,479.47;2230.35,479.05)
+     201.4  polygon: (3834.58,526.01;3834.58,526.75;3834.71,526.75;3834.71,526.01)
+  8 gate shapes marked, 2 over 220
+  CHECK FAIL strict_antenna: 2 gate shapes over a ratio of 220
+
+The worst is behind ``B_ADDR[2]`` of the result SRAM. The router's own
+check reads a cumulative ratio of 143 on that net, because the SRAM's
+abstract gives the pin 3.9 um2 of internal Metal2, while the deck counts
+about 18 um2 of Metal2 on the gate's side of the net. Metal3 adds 135 on top.
+
+As a trial, a copy of the flow placed an ``sg13g2_antennanp`` beside each
+SRAM input pin whose driver was more than 40 um away (286 pins) before
+global routing, and ran from the clock tree database of R13 to GDS at 6
+threads. The strict deck then marks two gates at 200.5 and 200.1, none over
+220, and the flow's view after the repair read +0.452 ns setup and +0.050 ns
+hold. The change is not in the flow of this commit, since a new
+base layout would void the whole sign-off runs of R13 and the ECO that were
+in progress. It goes in with the next base layout.
+
+ECO, first run (R16)
+--------------------
+
+``make eco`` reads the final base database and the base flow's extraction
+with the production stepping's constraints. In the flow's view the base
+layout has no slew over 0.75 ns and hold of +0.014 ns with 60 ps of
+uncertainty, but sign-off's slow corner at maximum RC reads 28 pins over
+0.75 ns, up to 0.82 ns. With a 20% slew margin the repair found 43
+violations, resized 26 cells and added 18 buffers and 3 hold buffers. 385
+nets were routed again, the clock trunk included.
+
+Sign-off then failed electrical on one net::
+
+  fail slew/func/slow_1p08V_125C: 9 pins over; worst g_lane[1].geometry.s2_x_square[6]$_DFF_P_/SCD 0.7676 ns (at most 0.75), ANTENNA_71/A 0.7675 ns (at most 0.75)
+
+The net is driven by ``fanout15160``, a 1x buffer that the ECO's own repair
+added, over 595 um and 85 fF of wire. The nets that repair creates have no
+parasitics in the ECO session (``EST-0027 no estimated parasitics. Using
+wire load models``), so the buffers are sized for no wire. The script now
+gives each new buffer a size by the span of its net (4x over 100 um, 8x
+over 300 um), which upsized 14 of the 18.
+
+ECO, second run (R17)
+---------------------
+
+The second run (commit 697f786) touches 48 cells: 22 added (18 repair
+buffers, 14 of them upsized by span, 3 hold buffers and one antenna diode)
+and 26 resized. Sign-off's frozen check counts 21 added, 26 resized and 12
+moved cells, 0.113% of the 52,136 placed cells, against the goal of 4%. Hold
+buffers are 2.60% of the cell area, against 2.59% in the base. Its sign-off run passes every check of the revision up to frozen,
+with the production stepping's constraints:
+
+================================ ============== ==============
+Figure                           Base (R13)     ECO (R17)
+================================ ============== ==============
+setup, func, slow                +0.345 ns      +0.345 ns
+setup, shift, slow               +1.520 ns      +1.641 ns
+hold, func, fast                 +0.038 ns      +0.016 ns
+hold, shift, fast                +0.038 ns      +0.026 ns
+hold uncertainty                 40 ps          60 ps
+worst slew against 0.75 ns       0.82 ns        0.715 ns
+touched cells (own check)        n/a            48 (0.09%)
+hold buffer area                 2.59%          2.60%
+static IR drop, each rail        0.14%          0.14%
+power on the workload            104.35 mW      104.36 mW
+================================ ============== ==============
+
+The worst base slew against 0.75 ns was read with sign-off's slow
+parasitics and the ECO constraints before the ECO. The worst hold path of
+the revision ends at the result SRAM's write data, whose hold time at the
+fast corner is 0.345 ns (``runs/r17_eco_hold_fast.txt``). Own checks on the
+revision: clock-pin slew 0.230 ns worst, insertion delay 2.452 ns at the
+latest leaf, SRAM hold +0.026 ns at fast and +0.002 ns at slow, the scan
+shift through all thirteen chains, and the touched cells and hold buffers in
+``tests/checks/eco_figures.tcl``, which was seen to fail with a hold buffer
+limit of 2%. The strict antenna check marks the same eight gate shapes as on the
+base, with the same ratios.
+
+The whole sign-off run of R17 did not end. A dry run of ``make signoff``
+started two more sign-off runs, because make runs a recipe line that names
+``$(MAKE)`` even under ``-n``, and the kernel ended the R17 run for lack of
+memory after its LVS had passed::
+
+  Out of memory: Killed process 5570 (python3) total-vm:13792856kB, anon-rss:8348876kB
+
+Before that, its main DRC deck and its extra decks 1, 2, 3 and 5 had written
+reports without a marker; the extra decks 0 and 4 were still running. The
+recipe now calls make under another name, so that a dry run starts nothing.
+A run of every check but drc and lvs with ``--record`` (R17b) then gave::
+
+  SIGNOFF PARTIAL vdi_eco (not signed off): 27 passed; open: mutants; not applicable: faults, record; not run: drc, lvs, rebuilt, levels
+
+and wrote the revision's figures into ``runs/signoff.csv``.

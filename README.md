@@ -14,49 +14,59 @@ OpenROAD-flow-scripts with our own Tcl hooks.
 
 ## Targets and measured results
 
-The design is **not signed off**. On the layout of the flow at commit
-640c3e8 (RTL of commit c0fdb0c), a whole sign-off run (R13) has passed every
-check so far except mutants, which is open in `signoff/pending`, and
-electrical, which failed only because two pending rows named slew and
-capacitance misses that the layout no longer has (the rows are removed). Two of the
-kit's six extra DRC decks had not finished after more than 90 minutes when
-this was written, so that run has no verdict yet. A run of every check but
-drc on the same layout (R13b, `--record`) gives SIGNOFF PARTIAL with 28
-checks passed, mutants open, and levels and record not applicable.
-`runs/signoff.csv` holds its figures. Figures come from the runs named in
-`runs/runs.rst`.
+The design is **not signed off**. The base layout is R13, built by the flow
+of commit 640c3e8 from the RTL of commit c0fdb0c. The base flow's inputs
+have not changed since, and a clean clone of commit 28e95ec rebuilt it with
+a byte-identical DEF (R14). The ECO figures come from commit 697f786, whose
+ECO script is the one here. The whole sign-off run with signoff 1.6d
+(R13c) passes every check except mutants, which is open in
+`signoff/pending` with a reason that starts with 'tool:', and drc, where the
+kit's main deck and five of its six extra decks found nothing (the largest
+extra deck took 4.6 hours), and the sixth, the latch-up deck, had run for
+five hours without finishing when this was written. The run therefore has
+no verdict yet. The ECO revision `vdi_eco` (R17, a script on the
+R13 database) passes every check of its own sign-off but mutants (the same
+pending row); its LVS passed and its main DRC deck and four extra decks
+found nothing, but that run was lost before its verdict and the other two
+extra decks have not run to the end. The own check scripts pass on both
+layouts, except the strict antenna check, which is open on both (one gate at
+225.9 against 220). Figures come from the runs named in `runs/runs.rst`, and
+`runs/signoff.csv` holds the recorded sign-off figures of R13b and R17b.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| throughput (bench workload) | 8 pixels per cycle | 8.000 | R13 sign-off, bench |
-| frame period with every record checked | at most 8,892 cycles | 8,892 | R13 sign-off, bench |
-| ready for the next frame after the last word | at most 700 cycles | 579 (578 ignored) | R13 sign-off, bench framing run |
-| planned size | about 31,000 cells | 35,480 logic cells (45,320 with buffers) | R13 synthesis |
-| starting utilization | 52% | 52.00% | floorplan check |
-| outline | about 7:1 | core 5,344.80 x 763.56 um (7.00:1), die 5,364.96 x 786.24 um | floorplan check |
-| setup at slow, 5% OCV, 250 ps uncertainty | slack at least 0 | +0.345 ns (func), +1.520 ns (shift) | R13 sign-off |
-| hold at fast, 40 ps uncertainty | slack at least 0 | +0.038 ns (func and shift) | R13 sign-off |
-| hold at slow | slack at least 0 | +0.107 ns (func), +0.181 ns (shift) | R13 sign-off |
-| max transition and capacitance | 1.0 ns, Liberty limits | no pin over | R13 sign-off |
-| clock-pin slew at slow and fast, both modes | 0.5 ns | 0.230 ns worst at slow, 0.132 ns at fast | R13 own script |
-| clock insertion delay at slow | 2.5 ns | 2.451 ns latest leaf, 2.088 ns mean | R13 own script |
-| SRAM clock lead on the pin registers | about 0.5 ns | 0.35 to 0.50 ns (extracted, slow) | R13 own script |
-| static IR drop per rail | 2% | 0.14% on VDD and on VSS at assumed feed points (estimate) | R13 sign-off |
-| power on the workload | none | 104.35 mW | R13b sign-off |
-| routing | no overflow, no DRC, no antenna | 0 overflow, 0 router markers, 0 antenna | R13 |
-| kit DRC deck | no marker | main deck and 4 of 6 extra decks: none; 2 extra decks unfinished | R13 sign-off |
-| LVS | clean | clean (SRAMs as black boxes) | R13 sign-off |
-| bench on the synthesized and final netlists, random and all-ones starts | every run passes | 24 of 24 | R13 sign-off |
-| coverage, lines and branches | 90% | passes | R13 sign-off |
-| mutants | 26 of 30, 14 of 20 | 25 of 30 (open), 19 of 20 | R13 sign-off |
-| planted faults | each caught | 8 of 8 | R13b sign-off |
+| Target | Limit | Base (R13, sign-off run R13c) | ECO (R17, sign-off runs R17 and R17b) | Source |
+|---|---|---|---|---|
+| throughput (bench workload) | 8 pixels per cycle | 8.000 | same RTL | sign-off bench |
+| frame period with every record checked | at most 8,892 cycles | 8,892 | same RTL | sign-off bench |
+| ready for the next frame after the last word | at most 700 cycles | 579 | same RTL | sign-off bench, framing run |
+| planned size | about 31,000 cells | 35,480 logic cells (45,320 with buffers) | 22 cells added | synthesis, ECO check |
+| starting utilization | 52% | 51.93% | n/a | floorplan check |
+| outline | about 7:1 | core 5,364.96 x 767.34 um (6.99:1), die 5,385.12 x 790.02 um | unchanged | floorplan check |
+| setup at slow, 5% OCV | slack at least 0 | +0.345 ns (func), +1.520 ns (shift) | +0.345 ns (func), +1.641 ns (shift) | sign-off |
+| hold at fast | slack at least 0, 40 ps base, 60 ps ECO uncertainty | +0.038 ns (func and shift) | +0.016 ns (func), +0.026 ns (shift) | sign-off |
+| hold at slow | slack at least 0 | +0.107 ns (func), +0.181 ns (shift) | +0.027 ns (func), +0.169 ns (shift) | sign-off |
+| max transition | 1.0 ns base, 0.75 ns ECO | no pin over | no pin over (worst 0.715 ns) | sign-off |
+| touched cells in the ECO | at most 4% | n/a | 48 cells, 0.09% (own check); 0.113% in sign-off's figures (21 added, 26 resized, 12 moved) | own ECO check, sign-off goal |
+| hold buffers after the ECO | under 8% of cell area | 2.59% | 2.60% | own ECO check |
+| clock-pin slew at slow and fast, both modes | 0.5 ns | 0.230 ns worst at slow | 0.230 ns | own script |
+| clock insertion delay at slow | 2.5 ns | 2.451 ns latest leaf | 2.452 ns latest leaf | own script |
+| SRAM clock lead on the pin registers | about 0.5 ns | 0.35 to 0.50 ns | unchanged | own script |
+| hold at the SRAM pins | slack at least 0 | +0.062 ns fast | +0.026 ns fast, +0.002 ns slow | own script |
+| static IR drop per rail | 2% | 0.14% (assumed feed points, estimate) | 0.14% (estimate) | sign-off |
+| power on the workload | none | 104.35 mW | 104.36 mW | sign-off |
+| kit DRC deck | no marker | main deck and 5 of 6 extra decks: none; latch-up deck unfinished after 5 h | main deck and 4 of 6 extra decks: none; 2 extra decks not run to the end | sign-off |
+| antennas | kit rules; strict deck up to 220 | kit rules met; strict deck 225.9 on one gate | kit rules met; strict deck 225.9 on the same gate | sign-off, own script |
+| LVS | clean | clean (SRAMs as black boxes) | clean | sign-off |
+| gate-level bench, coverage | every run; 90% | 24 of 24; lines 99.76%, branches 99.70% | 24 of 24; same RTL | sign-off |
+| mutants | 26 of 30, 14 of 20 | 25 of 30 (open), 19 of 20 | same | sign-off |
+| planted faults | each caught | 8 of 8 (R13b) | not repeated | sign-off |
 
 ## RTL freeze
 
 The RTL is frozen at commit c0fdb0c, the last change to `rtl/` (the lanes'
 tree input register, from the placed timing of R05). From there on an RTL
 change needs a reason from a report, a review finding or a failing test,
-given in its commit.
+given in its commit. The ECO changes no RTL and its equivalence check
+passes against the base synthesis.
 
 ## What is closed and what is open
 
@@ -68,39 +78,44 @@ Closed:
   and on the synthesized and final netlists, with coverage above 90%; eight
   planted faults from the review's hazards are each caught;
 - the flow from RTL to GDS with `make`, each stage restarting when the
-  content of its inputs changes: synthesis, floorplan, scan, placement,
-  clock tree, global route, detailed route, a repair on extracted
-  parasitics after routing, fill and GDS;
-- on the R13 layout every timing, electrical, layout, logic and LVS check of
-  the sign-off tool passes, in both modes at every corner.
+  content of its inputs changes, and `make signoff` from a clean clone
+  (R14, with its drc stopped early, see *Whole sign-off, clean rebuild and
+  ECO*);
+- on the base layout every timing, electrical, layout, logic and LVS check
+  of the sign-off tool passes, in both modes at every corner;
+- the ECO revision `vdi_eco` meets 60 ps of hold uncertainty and 0.75 ns of
+  maximum transition by 22 added and 26 resized cells, with setup unchanged;
+- hand-off views with `make handoff`.
 
 Open:
 
 - mutants: 25 of 30 caught in the main draw against 26. None of the five
-  survivors changes a pin; one is equivalent and four are caught by internal
-  checks that the sign-off tool does not count (`signoff/pending`);
-- DRC: the kit's main deck (front end, back end, wells) and four of its six
-  extra decks find nothing on the R13 GDS; the other two extra decks ran for
-  over 90 minutes on R13 and over 2.5 hours on the R12 GDS without
-  finishing, so the drc check and a whole run's verdict are open;
+  survivors changes a pin in any bench run. One is equivalent, but the
+  tool's proof stops at its 20 s limit; the tool's proofs do not set the
+  others aside (`signoff/pending`);
+- DRC: the kit's extra decks run flat on one thread each. On R13 the
+  largest (181 rules) took 4.6 hours and found nothing, and the latch-up
+  deck (LU.c, LU.c1) had not finished after five hours, so the drc check
+  and the whole run's verdict are open. On the ECO layout those two decks
+  were lost with the R17 run;
+- the strict antenna check (the kit's antenna deck without credit for
+  diffusion that only a higher metal joins) reads 225.9 against 220 on one
+  gate inside the result SRAM. A diode beside each SRAM input pin with a far
+  driver cleared it in a trial (R15) and goes into the next base layout;
 - the SRAM clock lead on the pin registers is 0.35 to 0.50 ns against the
   planned 0.5 ns (lanes 0, 2, 5 and 7 lowest); hold at the SRAM inputs is
-  met with repair, worst +0.062 ns at fast;
-- the logic gathers in the middle of the channel and does not lie along each
-  bank's pin edge as planned; the banks at both ends are farthest from it;
+  met with repair;
+- the logic spreads over the middle of the channel rather than lying along
+  each bank's pin edge, as the plan has it; placement guides for each bank
+  are still to come;
 - the command FIFO unit bench cannot tell Gray pointers from binary ones,
   since its synchronizer model holds a bit back for at most one edge; the
   sign-off crossings check covers the pointers;
-- the stricter copy of the kit's antenna deck marks four gates at ratios of
-  201 to 226 against 200, one of them above 220 (run once by hand on the
-  R13 GDS, see *Repair after routing*);
 - the IR feed points are assumed until the chip's TopMetal2 grid is fixed;
-- `make signoff` has rebuilt each stage whose inputs changed in this
-  work, but has not run from a clean checkout in one go;
-- the ECO revision has not started.
+- `make signoff` with both sign-off runs has not finished in one go; each
+  run takes hours in the kit's DRC decks.
 
 There is one level, so flat timing across a hierarchy does not apply.
-
 
 ## Repository
 
@@ -111,8 +126,9 @@ There is one level, so flat timing across a hierarchy does not apply.
 | `tb/` | top-level testbench `vdi_tb`, twelve runs named in `design.json` |
 | `model/` | bit-exact Python reference model and case generator |
 | `tests/` | generated cross-check cases (`tests/cases/`), unit benches (`tests/units/`), own check scripts (`tests/checks/`), planted faults for the sign-off faults check (`tests/faults/`) |
-| `flow/` | constraints by mode, ORFS configuration and hooks, pin order file, flow checks |
-| `signoff/` | sign-off configuration, the specification's locked limits, open items (`signoff/pending`) |
+| `flow/` | constraints by mode, ORFS configuration and hooks, pin order file, flow checks, hand-off views |
+| `eco/` | the ECO revision: its constraints, the script on the base database and its margins |
+| `signoff/` | sign-off configurations of the base (`vdi.toml`) and the ECO (`vdi_eco.toml`), their common settings, the specification's locked limits, open items (`signoff/pending`) |
 | `runs/` | table of runs, run records, layout pictures and report excerpts |
 
 ## Tools
@@ -141,5 +157,8 @@ and `signoff run --early` on the placed database.
 | `make synth`, `make floorplan`, `make place` | flow stages; each restarts from the stage whose inputs changed |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with the repair on extracted parasitics and fill, final database and GDS |
-| `make signoff` | the whole sign-off run on the final layout, then the own check scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make own-checks` | four-state simulation, floorplan targets, clock slew, insertion delay, SRAM hold, TopMetal2, scan shift |
+| `make eco` | the ECO revision on the final base database (flow variant `eco`) |
+| `make handoff`, `make handoff-eco` | GDS, LEF, netlists, plain SDC for both modes, SPEF and a Liberty model for each corner, of the base or the ECO layout, in `build/handoff` |
+| `make signoff` | both sign-off runs side by side (base and ECO) with the own check scripts on both layouts meanwhile; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make own-checks` | four-state simulation, floorplan targets, clock slew, insertion delay, SRAM hold, TopMetal2, scan shift, strict antenna deck |
+| `make eco-checks` | clock slew, insertion delay, SRAM hold, scan shift and strict antenna deck on the ECO layout, and the touched cells and hold buffers against the base |
