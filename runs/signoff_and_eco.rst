@@ -5,8 +5,10 @@ Whole sign-off of R13 (R13c)
 ----------------------------
 
 We ran ``signoff run signoff/vdi.toml`` once more on the R13 layout with
-signoff 1.6d. Every check other than drc and mutants gave the figures of
-R13b. Mutants stay at 25 of 30 in the main draw::
+signoff 1.6d. The checks that follow drc (goals, faults, levels and record)
+had not reported when this record was written. Every other check but
+mutants passed with the figures of R13b. Mutants stay at 25 of 30 in the
+main draw::
 
   OPEN  mutants      1 of 2 items passed, 413 s
           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)

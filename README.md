@@ -19,12 +19,13 @@ of commit 640c3e8 from the RTL of commit c0fdb0c. The base flow's inputs
 have not changed since, and a clean clone of commit 28e95ec rebuilt it with
 a byte-identical DEF (R14). The ECO figures come from commit 697f786, whose
 ECO script is the one here. The whole sign-off run with signoff 1.6d
-(R13c) passes every check except mutants, which is open in
+(R13c) passes every check that has reported except mutants, which is open in
 `signoff/pending` with a reason that starts with 'tool:', and drc, where the
 kit's main deck and five of its six extra decks found nothing (the largest
 extra deck took 4.6 hours), and the sixth, the latch-up deck, had run for
 five hours without finishing when this was written. The run therefore has
-no verdict yet. The ECO revision `vdi_eco` (R17, a script on the
+no verdict yet, and goals, faults and record, which come after drc, have
+not reported (R13b passed them). The ECO revision `vdi_eco` (R17, a script on the
 R13 database) passes every check of its own sign-off but mutants (the same
 pending row); its LVS passed and its main DRC deck and four extra decks
 found nothing, but that run was lost before its verdict and the other two
