@@ -123,7 +123,7 @@ $(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds
 # Its results stand beside the base's as flow variant eco.
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/vdi/eco
 ORFS_ECO    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-              WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco
+              WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(ECO_NUM_CORES) FLOW_VARIANT=eco
 INPUTS_eco  = eco/eco.tcl eco/eco.mk eco/vdi_eco.sdc flow/vdi.sdc
 
 include eco/eco.mk

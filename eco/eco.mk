@@ -5,3 +5,6 @@
 # uncertainty for the nets that are routed again.
 ECO_SLEW_MARGIN = 20
 ECO_HOLD_MARGIN = 0.03
+# Thread count of the ECO's routing, pinned so that make repeats the
+# layout that was signed off (R18 was built at 4 threads).
+ECO_NUM_CORES = 4

@@ -3,10 +3,14 @@ name = "vdi_eco"
 design = "design.json"
 patience = 3                   # flat 31,000 cells with nine SRAMs
 
+# The ECO's flow variant under build/flow/results, chosen with -D variant=NAME.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/vdi/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/vdi/eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/vdi/eco/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/vdi/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/vdi/$variant/6_final.gds"
 
 # MODES
 # The production stepping's constraints: 60 ps of hold uncertainty and a

@@ -19,6 +19,9 @@ command -v klayout > /dev/null || fail "klayout is not installed"
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$deck_dir/antenna.drc" ] || fail "no antenna deck in $deck_dir"
 mkdir -p "$work"
+# KLayout takes a relative report path from the input's folder.
+work=$(cd "$work" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 
 # STRICT DECK
 # The kit's deck counts a gate as protected by any diffusion on its net,
