@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 
-.PHONY: all synth floorplan place cts grt route final gds pictures eco handoff handoff-eco signoff flow check-flow \
+.PHONY: all synth floorplan place cts grt route final gds pictures eco-picture eco handoff handoff-eco signoff flow check-flow \
         check-floorplan early cases check-cases ci clean FORCE
 
 all: flow
@@ -140,6 +140,12 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(STAMPS)/eco.sum
 	$(ORFS_ECO) do-6_report do-gds
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
+
+# The ECO's diodes (blue) along the result SRAM's pin edge, 200 x 50 um.
+eco-picture: $(PICTURES)/eco_diodes.png
+
+$(PICTURES)/eco_diodes.png: $(ECO_RESULTS)/6_final.odb flow/picture.py
+	python3 flow/picture.py $< $@ --window 2560,530,2760,580 --mark 'eco_sram_diode_*'
 
 # HAND-OFF VIEWS
 # Abstract, netlists, plain constraints for both modes, parasitics and a

@@ -575,9 +575,11 @@ non-negative in both modes, and the revision must stay equivalent to the
 frozen RTL.
 
 The revision is a script on the final base database. It removes the fill,
-repairs slew, capacitance and hold against the new constraints on the base
-flow's extracted parasitics, and recovers setup by sizing and pin swaps
-alone. Only new and resized cells are legalized, the nets whose pins changed
+puts an antenna diode beside each SRAM input pin whose driver is more than
+40 um away (the SRAMs' abstracts hold less of their internal metal than
+their layout, so the router's antenna check underrates those nets), repairs
+slew, capacitance and hold against the new constraints on the base flow's
+extracted parasitics, and recovers setup by sizing and pin swaps alone. Only new and resized cells are legalized, the nets whose pins changed
 and the clock trunk are routed again, antennas are repaired and the fill is
 placed anew. Its sign-off configuration includes the base's limits, reads the
 ECO constraints in both modes and holds the ports, pins, outline, clock tree

@@ -25,6 +25,7 @@ SRAM_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "l
 # earlier ones. Clock cells and wires are copied to 1000/0 before drawing.
 SIGNAL_LAYERS = ["10/0", "30/0", "50/0", "67/0"]
 CLOCK_LAYER = "1000/0"
+MARK_LAYER = "1001/0"
 LAYERS = [
     ("189/4 #1..", 0xb8c4e0, 0),    # standard cells and SRAMs
     ("50/4", 0x909090, 0),          # SRAM obstructions on Metal4
@@ -34,11 +35,13 @@ LAYERS = [
     ("67/0 #0", 0xe0a8e0, 0),       # Metal5
     ("189/4 #0", 0x000000, 1),      # die outline
     (CLOCK_LAYER, 0xd00000, 0),     # clock cells and wires
+    (MARK_LAYER, 0x1030d0, 0),      # cells named by --mark
 ]
 
 
-def write_def(database, folder):
-    """Write the DEF of an OpenROAD database and the names of its clock nets."""
+def write_def(database, folder, mark):
+    """Write the DEF of an OpenROAD database, the names of its clock nets and
+    the cells whose names match the pattern mark."""
     script = os.path.join(folder, "write_def.tcl")
     layout = os.path.join(folder, "layout.def")
     clocks = os.path.join(folder, "clock_nets.txt")
@@ -55,6 +58,11 @@ foreach net [[ord::get_db_block] getNets] {{
         }}
     }}
 }}
+foreach inst [[ord::get_db_block] getInsts] {{
+    if {{[string match {{{mark}}} [$inst getName]]}} {{
+        puts $file "mark [$inst getName]"
+    }}
+}}
 close $file
 """)
     subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script], check=True,
@@ -65,7 +73,7 @@ close $file
 def copy_clock_wires(layout, clocks):
     """Copy the wires of the clock nets, and the cells that drive them, onto
     the clock layer. Cells are grown by 2 um so that they show at this scale."""
-    names = {"net": set(), "cell": set()}
+    names = {"net": set(), "cell": set(), "mark": set()}
     if clocks:
         with open(clocks) as file:
             for line in file:
@@ -80,13 +88,17 @@ def copy_clock_wires(layout, clocks):
         for shape in top.shapes(index).each():
             if shape.prop_id and str(shape.property(1)).replace("\\", "") in names["net"]:
                 top.shapes(target).insert(shape.polygon)
+    marked = layout.layer(pya.LayerInfo.from_string(MARK_LAYER))
     grow = round(2.0 / layout.dbu)
     for instance in top.each_inst():
-        if instance.prop_id and str(instance.property(1)).replace("\\", "") in names["cell"]:
+        name = str(instance.property(1)).replace("\\", "") if instance.prop_id else ""
+        if name in names["cell"]:
             top.shapes(target).insert(instance.bbox().enlarged(grow, grow))
+        if name in names["mark"]:
+            top.shapes(marked).insert(instance.bbox())
 
 
-def render(layout, clocks, picture, width):
+def render(layout, clocks, picture, width, window):
     """KLayout side: load the DEF with the cells' LEFs and save the view."""
     options = pya.LoadLayoutOptions()
     config = options.lefdef_config
@@ -123,6 +135,8 @@ def render(layout, clocks, picture, width):
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     box = view.cellview(0).cell.dbbox()
+    if window:
+        box = pya.DBox(*[float(value) for value in window.split(",")])
     height = max(1, round(width * box.height() / box.width()))
     view.save_image_with_options(picture, width, height, 0, 2, 0, box, False)
     print(f"Wrote {picture}, {width} x {height} px")
@@ -133,22 +147,25 @@ def main():
     parser.add_argument("database", help="OpenROAD database (.odb) or DEF")
     parser.add_argument("picture", help="PNG to write")
     parser.add_argument("--width", type=int, default=1400, help="width in pixels")
+    parser.add_argument("--window", default="", help="X0,Y0,X1,Y1 in um; the whole die by default")
+    parser.add_argument("--mark", default="", help="cells whose names match this pattern are drawn in blue")
     arguments = parser.parse_args()
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.picture)), exist_ok=True)
     with tempfile.TemporaryDirectory() as folder:
         layout, clocks = arguments.database, ""
         if layout.endswith(".odb"):
-            layout, clocks = write_def(layout, folder)
+            layout, clocks = write_def(layout, folder, arguments.mark)
         subprocess.run(["klayout", "-zz", "-r", os.path.abspath(__file__),
                         "-rd", f"layout={os.path.abspath(layout)}", "-rd", f"clocks={clocks}",
                         "-rd", f"picture={os.path.abspath(arguments.picture)}",
-                        "-rd", f"width={arguments.width}"], check=True)
+                        "-rd", f"width={arguments.width}", "-rd", f"window={arguments.window}"], check=True)
     if not os.path.exists(arguments.picture):
         sys.exit(f"KLayout wrote no picture to {arguments.picture}")
 
 
 if "picture" in globals():
-    render(globals()["layout"], globals()["clocks"], globals()["picture"], int(globals()["width"]))
+    render(globals()["layout"], globals()["clocks"], globals()["picture"], int(globals()["width"]),
+           globals().get("window", ""))
 elif __name__ == "__main__":
     main()

@@ -18,17 +18,17 @@ vdi,wire_length_um,2.47963e+06
 vdi_eco,bench_frame_cycles,8892
 vdi_eco,bench_pixels_per_cycle,8
 vdi_eco,bench_ready_cycles,579
-vdi_eco,cell_area_um2,917930
+vdi_eco,cell_area_um2,919454
 vdi_eco,core_area_um2,4.11675e+06
 vdi_eco,die_area_um2,4.25435e+06
 vdi_eco,eco_touched_pct,0.113166
 vdi_eco,excepted_endpoints,3775
 vdi_eco,exceptions,15
-vdi_eco,hold_slack_ns,0.016478
+vdi_eco,hold_slack_ns,0.016593
 vdi_eco,max_delays_ns,8
 vdi_eco,period_ns,8.333
-vdi_eco,power_mw,104.36
-vdi_eco,setup_slack_ns,0.344921
+vdi_eco,power_mw,104.369
+vdi_eco,setup_slack_ns,0.338535
 vdi_eco,synth_cells,45311
 vdi_eco,timed_endpoints,31977
-vdi_eco,wire_length_um,2.48053e+06
+vdi_eco,wire_length_um,2.48198e+06
