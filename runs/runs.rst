@@ -31,6 +31,9 @@ R14   clean rebuild, sign-off  28e95ec  4            +0.345     0          +0.03
 R15   antenna trial, route     n/a      4            +0.452     0          +0.050     0        0     n/a          *Whole sign-off, clean rebuild and ECO*
 R16   ECO, sign-off            cf523dc  4            +0.344     0          +0.016     0        n/a   0.918        *Whole sign-off, clean rebuild and ECO*
 R17   ECO, sign-off            697f786  4            +0.345     0          +0.016     0        n/a   0.918        *Whole sign-off, clean rebuild and ECO*
+R13d  sign-off, whole (1.6d)    640c3e8  4            +0.345     0          +0.038     0        0     0.918        *Whole sign-off, clean rebuild and ECO*
+R18   ECO, sign-off, whole     dd23bf7  4            +0.339     0          +0.017     0        n/a   0.919        *Whole sign-off, clean rebuild and ECO*
+R18b  ECO, sign-off, record    dd23bf7  4            +0.339     0          +0.017     0        n/a   0.919        *Whole sign-off, clean rebuild and ECO*
 ===== ======================== ======== ============ ========== ========== ========== ======== ===== ============ ===========================
 
 Hold in R03 and R05 is the worst at slow with ideal clocks, all at SRAM
@@ -58,4 +61,10 @@ revision on the R13 database, timed with 60 ps of hold uncertainty; R16
 failed electrical and its sign-off was stopped after that. The DRC column of
 R13c and R17 is empty because neither run's kit deck ended: in R13c five of
 six extra decks and the main deck found nothing, in R17 four of six and the
-main deck.
+main deck. R13d repeats the whole sign-off of R13 (``make signoff`` in a
+checkout whose flow inputs are those of R13), and R18 is the ECO revision
+with diodes at the SRAM inputs, built at 4 threads, with its whole
+sign-off run. R13d ended with SIGNOFF OPEN (mutants alone open) and no
+marker in any of the kit's decks, the first whole run of the base with a
+verdict; in R18 the main deck and five of six extra decks found nothing,
+and the latch-up deck had not ended when the session's runs were stopped. R18b is R18's sign-off of every check but drc with ``--record``.

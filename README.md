@@ -17,49 +17,50 @@ OpenROAD-flow-scripts with our own Tcl hooks.
 The design is **not signed off**. The base layout is R13, built by the flow
 of commit 640c3e8 from the RTL of commit c0fdb0c. The base flow's inputs
 have not changed since, and a clean clone of commit 28e95ec rebuilt it with
-a byte-identical DEF (R14). The ECO figures come from commit 697f786, whose
-ECO script is the one here. The whole sign-off run with signoff 1.6d
-(R13c) passes every check that has reported except mutants, which is open in
-`signoff/pending` with a reason that starts with 'tool:', and drc, where the
-kit's main deck and five of its six extra decks found nothing (the largest
-extra deck took 4.6 hours), and the sixth, the latch-up deck, had run for
-five hours without finishing when this was written. The run therefore has
-no verdict yet, and goals, faults and record, which come after drc, have
-not reported (R13b passed them). The ECO revision `vdi_eco` (R17, a script on the
-R13 database) passes every check of its own sign-off but mutants (the same
-pending row); its LVS passed and its main DRC deck and four extra decks
-found nothing, but that run was lost before its verdict and the other two
-extra decks have not run to the end. The own check scripts pass on both
-layouts, except the strict antenna check, which is open on both (one gate at
-225.9 against 220). Figures come from the runs named in `runs/runs.rst`, and
-`runs/signoff.csv` holds the recorded sign-off figures of R13b and R17b.
+a byte-identical DEF (R14). The ECO revision `vdi_eco` is R18, a script on
+the R13 database at commit dd23bf7, whose ECO script is the one here; a
+clean clone of that commit rebuilt it with a byte-identical DEF.
+The whole sign-off run of the base with signoff 1.6d (R13d) ends with
+SIGNOFF OPEN: 30 checks pass, drc included, and mutants, open in
+`signoff/pending` with a reason that starts with 'tool:', is the only miss.
+The whole run of the ECO (R18) passes every check that reported except
+mutants; its drc has no verdict, since the latch-up deck, which the tool
+runs flat on one thread, had not ended after 5 hours 50 minutes when the runs
+had to stop (the base's took 5.3 hours), while its main deck and the five
+other extra decks found nothing. That stands in `signoff/pending` as
+`vdi_eco:drc`, with 'tool:'; goals, faults and record, which follow drc,
+have not reported on the ECO.
+The own check scripts pass on both layouts, except the strict antenna check
+on the base (one gate at 225.9 against 220), which the ECO's diodes clear.
+Figures come from the runs named in `runs/runs.rst`, and `runs/signoff.csv`
+holds the recorded sign-off figures of R13b and R18b.
 
-| Target | Limit | Base (R13, sign-off run R13c) | ECO (R17, sign-off runs R17 and R17b) | Source |
+| Target | Limit | Base (R13, sign-off runs R13c and R13d) | ECO (R18, sign-off runs R18 and R18b) | Source |
 |---|---|---|---|---|
 | throughput (bench workload) | 8 pixels per cycle | 8.000 | same RTL | sign-off bench |
 | frame period with every record checked | at most 8,892 cycles | 8,892 | same RTL | sign-off bench |
 | ready for the next frame after the last word | at most 700 cycles | 579 | same RTL | sign-off bench, framing run |
-| planned size | about 31,000 cells | 35,480 logic cells (45,320 with buffers) | 22 cells added | synthesis, ECO check |
+| planned size | about 31,000 cells | 35,480 logic cells (45,320 with buffers) | 302 cells added (281 antenna diodes) | synthesis, ECO check |
 | starting utilization | 52% | 51.93% | n/a | floorplan check |
 | outline | about 7:1 | core 5,364.96 x 767.34 um (6.99:1), die 5,385.12 x 790.02 um | unchanged | floorplan check |
-| setup at slow, 5% OCV | slack at least 0 | +0.345 ns (func), +1.520 ns (shift) | +0.345 ns (func), +1.641 ns (shift) | sign-off |
-| hold at fast | slack at least 0, 40 ps base, 60 ps ECO uncertainty | +0.038 ns (func and shift) | +0.016 ns (func), +0.026 ns (shift) | sign-off |
-| hold at slow | slack at least 0 | +0.107 ns (func), +0.181 ns (shift) | +0.027 ns (func), +0.169 ns (shift) | sign-off |
+| setup at slow, 5% OCV | slack at least 0 | +0.345 ns (func), +1.520 ns (shift) | +0.339 ns (func), +1.641 ns (shift) | sign-off |
+| hold at fast | slack at least 0, 40 ps base, 60 ps ECO uncertainty | +0.038 ns (func and shift) | +0.017 ns (func), +0.026 ns (shift) | sign-off |
+| hold at slow | slack at least 0 | +0.107 ns (func), +0.181 ns (shift) | +0.028 ns (func), +0.165 ns (shift) | sign-off |
 | max transition | 1.0 ns base, 0.75 ns ECO | no pin over | no pin over (worst 0.715 ns) | sign-off |
-| touched cells in the ECO | at most 4% | n/a | 48 cells, 0.09% (own check); 0.113% in sign-off's figures (21 added, 26 resized, 12 moved) | own ECO check, sign-off goal |
-| hold buffers after the ECO | under 8% of cell area | 2.59% | 2.60% | own ECO check |
+| touched cells in the ECO | at most 4% | n/a | 328 cells, 0.63% (own check: 302 added with the diodes, 26 resized); sign-off's frozen figures 21 added, 26 resized, 12 moved, 0.113% without the diodes (its goal follows drc and was not reached) | own ECO check, sign-off frozen |
+| hold buffers after the ECO | under 8% of cell area | 2.59% | 2.59% | own ECO check |
 | clock-pin slew at slow and fast, both modes | 0.5 ns | 0.230 ns worst at slow | 0.230 ns | own script |
-| clock insertion delay at slow | 2.5 ns | 2.451 ns latest leaf | 2.452 ns latest leaf | own script |
+| clock insertion delay at slow | 2.5 ns | 2.451 ns latest leaf | 2.454 ns latest leaf | own script |
 | SRAM clock lead on the pin registers | about 0.5 ns | 0.35 to 0.50 ns | unchanged | own script |
 | hold at the SRAM pins | slack at least 0 | +0.062 ns fast | +0.026 ns fast, +0.002 ns slow | own script |
 | static IR drop per rail | 2% | 0.14% (assumed feed points, estimate) | 0.14% (estimate) | sign-off |
-| power on the workload | none | 104.35 mW | 104.36 mW | sign-off |
-| kit DRC deck | no marker | main deck and 5 of 6 extra decks: none; latch-up deck unfinished after 5 h | main deck and 4 of 6 extra decks: none; 2 extra decks not run to the end | sign-off |
-| antennas | kit rules; strict deck up to 220 | kit rules met; strict deck 225.9 on one gate | kit rules met; strict deck 225.9 on the same gate | sign-off, own script |
-| LVS | clean | clean (SRAMs as black boxes) | clean | sign-off |
+| power on the workload | none | 104.35 mW | 104.37 mW | sign-off |
+| kit DRC deck | no marker | none: main deck and all six extra decks (R13d; the latch-up deck took 19,006 s) | main deck and 5 of 6 extra decks: none; latch-up deck unfinished after 5 hours 50 minutes (open) | sign-off |
+| antennas | kit rules; strict deck up to 220 | kit rules met; strict deck 225.9 on one gate (open) | kit rules met; strict deck 201.9 worst, none over 220 | sign-off, own script |
+| LVS | clean | clean (SRAMs as black boxes) | clean (R18, R18b) | sign-off |
 | gate-level bench, coverage | every run; 90% | 24 of 24; lines 99.76%, branches 99.70% | 24 of 24; same RTL | sign-off |
 | mutants | 26 of 30, 14 of 20 | 25 of 30 (open), 19 of 20 | same | sign-off |
-| planted faults | each caught | 8 of 8 (R13b) | not repeated | sign-off |
+| planted faults | each caught | 8 of 8 (R13b, R13d) | same RTL; not reached (they follow drc) | sign-off |
 
 ## RTL freeze
 
@@ -82,11 +83,15 @@ Closed:
   content of its inputs changes, and `make signoff` from a clean clone
   (R14, with its drc stopped early, see *Whole sign-off, clean rebuild and
   ECO*);
-- on the base layout every timing, electrical, layout, logic and LVS check
-  of the sign-off tool passes, in both modes at every corner;
+- on the base layout every check of the sign-off tool but mutants passes in
+  one whole run (R13d: SIGNOFF OPEN, 30 passed), in both modes at every
+  corner, the kit's DRC decks with all their extra rules and LVS included;
 - the ECO revision `vdi_eco` meets 60 ps of hold uncertainty and 0.75 ns of
-  maximum transition by 22 added and 26 resized cells, with setup unchanged;
-- hand-off views with `make handoff`.
+  maximum transition by 21 added and 26 resized cells, and puts a diode
+  beside each of 281 SRAM input pins with a far driver, which clears the
+  strict antenna check on the ECO layout; setup stays within 6 ps of the
+  base;
+- hand-off views with `make handoff` and `make handoff-eco`.
 
 Open:
 
@@ -94,15 +99,14 @@ Open:
   survivors changes a pin in any bench run. One is equivalent, but the
   tool's proof stops at its 20 s limit; the tool's proofs do not set the
   others aside (`signoff/pending`);
-- DRC: the kit's extra decks run flat on one thread each. On R13 the
-  largest (181 rules) took 4.6 hours and found nothing, and the latch-up
-  deck (LU.c, LU.c1) had not finished after five hours, so the drc check
-  and the whole run's verdict are open. On the ECO layout those two decks
-  were lost with the R17 run;
+- DRC of the ECO layout: the main deck and five of the six extra decks found
+  nothing; the latch-up deck had not ended after 5 hours 50 minutes (on the base it
+  took 19,006 s and found nothing), so the ECO's drc and its whole run's
+  verdict are open (`vdi_eco:drc`, 'tool:');
 - the strict antenna check (the kit's antenna deck without credit for
   diffusion that only a higher metal joins) reads 225.9 against 220 on one
-  gate inside the result SRAM. A diode beside each SRAM input pin with a far
-  driver cleared it in a trial (R15) and goes into the next base layout;
+  gate inside the result SRAM on the base layout, which stays as built; the
+  ECO revision clears it (worst 201.9);
 - the SRAM clock lead on the pin registers is 0.35 to 0.50 ns against the
   planned 0.5 ns (lanes 0, 2, 5 and 7 lowest); hold at the SRAM inputs is
   met with repair;
@@ -112,6 +116,9 @@ Open:
 - the command FIFO unit bench cannot tell Gray pointers from binary ones,
   since its synchronizer model holds a bit back for at most one edge; the
   sign-off crossings check covers the pointers;
+- the kit's density rules have not been run: the sign-off configuration
+  does not ask for them and the tool notes it on every drc; the block has
+  filler cells and no metal fill;
 - the IR feed points are assumed until the chip's TopMetal2 grid is fixed;
 - `make signoff` with both sign-off runs has not finished in one go; each
   run takes hours in the kit's DRC decks.
@@ -159,6 +166,7 @@ and `signoff run --early` on the placed database.
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with the repair on extracted parasitics and fill, final database and GDS |
 | `make eco` | the ECO revision on the final base database (flow variant `eco`) |
+| `make pictures`, `make eco-picture` | pictures of the placed, clock tree and routed base layouts, and of the ECO's diodes along the result SRAM's pin edge (`runs/layout_eco_diodes.png`) |
 | `make handoff`, `make handoff-eco` | GDS, LEF, netlists, plain SDC for both modes, SPEF and a Liberty model for each corner, of the base or the ECO layout, in `build/handoff` |
 | `make signoff` | both sign-off runs side by side (base and ECO) with the own check scripts on both layouts meanwhile; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | four-state simulation, floorplan targets, clock slew, insertion delay, SRAM hold, TopMetal2, scan shift, strict antenna deck |
