@@ -242,7 +242,7 @@ CHECK_SCAN_SDC   ?= flow/vdi_scan.sdc
 
 .PHONY: check-four-state check-floorplan-targets check-clock-slew check-insertion-delay \
         check-sram-hold check-topmetal2 check-strict-antenna check-scan-shift clock-checks own-checks \
-        check-eco-figures eco-checks
+        check-eco-figures check-eco-front-end eco-checks
 
 check-four-state:
 	bash tests/checks/four_state.sh design.json $(CHECKS)/four_state
@@ -282,15 +282,20 @@ own-checks: check-four-state check-floorplan-targets clock-checks check-topmetal
 
 # ECO CHECKS
 # The clock, scan and antenna checks on the ECO layout with its own
-# constraints, and the touched cells and hold buffers against the base.
+# constraints, the touched cells and hold buffers against the base, and the
+# front-end layers against the base's GDS.
 check-eco-figures: $(ECO_RESULTS)/6_final.odb
 	tests/checks/eco_figures.tcl $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb
+
+check-eco-front-end: $(ECO_RESULTS)/6_final.gds
+	$(PYTHON_EXE) tests/checks/eco_front_end.py $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds vdi
 
 eco-checks: $(ECO_RESULTS)/6_final.odb
 	status=0; \
 	$(SUBMAKE) clock-checks CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_PARASITICS=$(ECO_RESULTS)/6_final.spef \
 	    CHECK_SDC=eco/vdi_eco.sdc CHECK_SCAN_SDC=eco/vdi_eco_scan.sdc || status=1; \
 	$(SUBMAKE) check-eco-figures || status=1; \
+	$(SUBMAKE) check-eco-front-end || status=1; \
 	bash tests/checks/scan_shift.sh $(ECO_RESULTS)/6_final.odb $(CHECKS)/scan_shift_eco || status=1; \
 	tests/checks/strict_antenna.sh $(ECO_RESULTS)/6_final.gds vdi $(CHECKS)/strict_antenna_eco || status=1; \
 	exit $$status

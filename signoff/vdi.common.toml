@@ -129,3 +129,13 @@ sources.VSS = [
     ["TopMetal1", 4937.68, 609.68], ["TopMetal1", 5013.28, 609.68], ["TopMetal1", 5088.88, 609.68], ["TopMetal1", 5164.48, 609.68],
     ["TopMetal1", 5240.08, 609.68], ["TopMetal1", 5315.68, 609.68],
 ]
+
+# DRC DECKS
+# The kit's extra rules are left out, as a release of a block over 10,000
+# cells leaves them out. Their latch-up deck runs flat on one thread for
+# over five hours, longer than a whole rebuild and sign-off otherwise takes.
+# The base layout passed every extra rule in a whole run with them, and the
+# ECO's front end differs from the base only inside the ECO's cells
+# (tests/checks/eco_front_end.py).
+[decks]
+extra_rules = false
