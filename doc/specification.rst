@@ -648,6 +648,9 @@ Besides the top-level bench we run the following:
 
 - A unit bench drives the command path alone, with a random delay in every
   synchronizer and resets of either side in the middle of packets (R6, R17).
+  It fails when a FIFO pointer that crosses the clocks changes in more than
+  one bit at an edge of its own clock, outside the write side's clear and
+  the read side's hold.
 - The reference model checks itself: the segment rule against ``atan2`` away
   from the boundaries, the fixed-point tangent, the ring arithmetic, the
   tracker, the framing rules and the case files. Every case is regenerated
@@ -687,7 +690,17 @@ missing:
   220;
 - for the ECO revision, the cells added, removed, resized or moved against
   the base layout (at most 4%), the hold buffers' share of the cell area
-  (under 8%) and the SRAMs' places.
+  (under 8%) and the SRAMs' places;
+- for the ECO revision, every front-end layer of its GDS against the
+  base's, which must differ only inside the cells that the ECO placed,
+  resized or removed, all of them the kit's standard cells.
+
+The sign-off configurations run the kit's main DRC rules and leave out its
+extra rules, as a release of a block of this size does. The extra rules'
+latch-up deck runs flat on one thread for over five hours. The base layout
+passed every extra rule in one whole run, and the front-end comparison above
+shows that the ECO revision's front end differs from the base's only inside
+the kit's standard cells that the ECO placed, resized or removed.
 
 The IR report (R16) comes from the sign-off tool, fed at the assumed
 crossings until the chip's grid is fixed. ``make signoff`` runs the sign-off

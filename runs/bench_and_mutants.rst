@@ -36,3 +36,24 @@ those bits to be non-zero, which they always are for u up to 1023), and one
 is a reset that the 200 ns minimum with running clocks makes redundant. They
 stand in the open items with that reason. Coverage passes (lines and
 branches over 90%).
+
+Gray steps in the command path bench
+------------------------------------
+
+The synchronizer model of the command path bench takes each changing bit at
+most one edge late, and ``clk_core`` runs three times as fast as ``clk_cmd``.
+So the read side sees at most one step of the write pointer at a time, and a
+copy of ``async_fifo`` with binary pointers passed all five seeds. The sign-off
+tool's crossings check leaves Gray coding to the bench.
+
+The bench now compares each crossing pointer with its value at the previous
+edge of its own clock and fails when more than one bit changed, except after
+the write side's clear and during the read side's hold, when the far side is
+held. On the RTL all five seeds pass, with 4,484 to 4,727 pointer steps a
+seed. The copy with binary pointers (``to_gray`` and ``to_binary`` made the
+identity, built outside the repository) fails every seed at its second
+packet::
+
+  [528.175 ns] write pointer stepped from 001 to 010
+  UNIT FAIL command_path seed 1
+

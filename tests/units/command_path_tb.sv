@@ -104,6 +104,34 @@ module command_path_tb;
     if (failed)
       $display("UNIT FAIL command_path seed %0d", seed);
 
+  // GRAY STEPS
+  // Each pointer that crosses between the clocks may change in one bit per
+  // edge of its own clock. The write pointer's clear and the read pointer's
+  // copy while held are exempt, since the far side is held through both.
+  logic [2:0] last_write_pointer = '0;
+  logic [2:0] last_read_pointer = '0;
+  bit         last_write_clear = 1'b1;
+  bit         last_read_hold = 1'b1;
+  longint     gray_steps = 0;
+
+  always @(posedge clk_cmd) begin
+    if (running && !last_write_clear && $countones(dut.packet_fifo.write_pointer ^ last_write_pointer) > 1)
+      fail($sformatf("write pointer stepped from %b to %b", last_write_pointer, dut.packet_fifo.write_pointer));
+    if (dut.packet_fifo.write_pointer != last_write_pointer)
+      gray_steps++;
+    last_write_pointer = dut.packet_fifo.write_pointer;
+    last_write_clear = dut.packet_fifo.write_clear;
+  end
+
+  always @(posedge clk_core) begin
+    if (running && !last_read_hold && $countones(dut.packet_fifo.read_pointer ^ last_read_pointer) > 1)
+      fail($sformatf("read pointer stepped from %b to %b", last_read_pointer, dut.packet_fifo.read_pointer));
+    if (dut.packet_fifo.read_pointer != last_read_pointer)
+      gray_steps++;
+    last_read_pointer = dut.packet_fifo.read_pointer;
+    last_read_hold = dut.packet_fifo.read_hold;
+  end
+
   // CLOCKS
   longint core_edges = 0;
   longint stamp = 0;            // orders pushes, resets and executions
@@ -439,14 +467,14 @@ module command_path_tb;
                        pending[i].write ? "write" : "read", pending[i].address));
       flushed++;
     end
-    if (executed < 100 || flushed == 0 || partial_dropped == 0)
-      fail($sformatf("traffic too thin: %0d executed, %0d flushed, %0d partial packets dropped", executed, flushed,
-                     partial_dropped));
+    if (executed < 100 || flushed == 0 || partial_dropped == 0 || gray_steps < 100)
+      fail($sformatf("traffic too thin: %0d executed, %0d flushed, %0d partial packets dropped, %0d pointer steps",
+                     executed, flushed, partial_dropped, gray_steps));
 
     $display("[%0t] seed %0d: %0d packets offered, %0d writes and %0d reads pushed, %0d discarded opcodes",
              $realtime, seed, packets_offered, writes_pushed, reads_pushed, discarded_packets);
-    $display("[%0t] seed %0d: %0d executed, %0d flushed, %0d partial packets dropped", $realtime, seed, executed,
-             flushed, partial_dropped);
+    $display("[%0t] seed %0d: %0d executed, %0d flushed, %0d partial packets dropped, %0d pointer steps", $realtime,
+             seed, executed, flushed, partial_dropped, gray_steps);
     $display("[%0t] seed %0d: %0d command and %0d core resets, %0d overlapping pairs, %0d inside a transfer",
              $realtime, seed, command_resets, core_resets, overlapping, inside_transfer);
     if (!failed)
