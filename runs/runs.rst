@@ -34,6 +34,10 @@ R17   ECO, sign-off            697f786  4            +0.345     0          +0.01
 R13d  sign-off, whole (1.6d)    640c3e8  4            +0.345     0          +0.038     0        0     0.918        *Whole sign-off, clean rebuild and ECO*
 R18   ECO, sign-off, whole     dd23bf7  4            +0.339     0          +0.017     0        n/a   0.919        *Whole sign-off, clean rebuild and ECO*
 R18b  ECO, sign-off, record    dd23bf7  4            +0.339     0          +0.017     0        n/a   0.919        *Whole sign-off, clean rebuild and ECO*
+R19   mutants retry (RTL)      213c774  4            n/a        n/a        n/a        n/a      n/a   n/a          *Whole sign-off, clean rebuild and ECO*
+R18c  ECO, sign-off, whole     d8df36d  4            +0.339     0          +0.017     0        0     0.919        *Whole sign-off, clean rebuild and ECO*
+R20   clean rebuild, sign-off  d8df36d  4            +0.345     0          +0.038     0        0     0.918        *Whole sign-off, clean rebuild and ECO*
+R20e  ECO, clean rebuild       d8df36d  4            +0.339     0          +0.017     0        0     0.919        *Whole sign-off, clean rebuild and ECO*
 ===== ======================== ======== ============ ========== ========== ========== ======== ===== ============ ===========================
 
 Hold in R03 and R05 is the worst at slow with ideal clocks, all at SRAM
@@ -68,3 +72,13 @@ sign-off run. R13d ended with SIGNOFF OPEN (mutants alone open) and no
 marker in any of the kit's decks, the first whole run of the base with a
 verdict; in R18 the main deck and five of six extra decks found nothing,
 and the latch-up deck had not ended when the session's runs were stopped. R18b is R18's sign-off of every check but drc with ``--record``.
+
+R19 is the function group of the sign-off tool on the RTL, a retry of the
+'tool:' mutants row (the same five survivors). R18c is the whole sign-off
+of the R18 layout, rebuilt from the same flow, with the kit's main DRC rules
+alone (``decks.extra_rules = false``, committed in d8df36d): SIGNOFF OPEN,
+mutants alone open. R20 and R20e are ``make signoff`` on a clean clone of
+d8df36d, which rebuilt the base and the ECO layout and ran both whole
+sign-offs; both ended with SIGNOFF OPEN, mutants alone open. Their DRC
+column is the kit's main rules.
+

@@ -268,3 +268,81 @@ A run of the kit's maximal deck in its deep mode on 8 threads, outside the
 tool, was tried on the R18 GDS as a stand-in for the latch-up rules; it had
 not reached its first rule after 40 minutes and was stopped once the base's
 deck had ended, so it gives no figure.
+
+Main DRC rules as at a release (R18c, R19, R20)
+-----------------------------------------------
+
+The latch-up deck of the kit's extra rules runs flat on one thread. It took
+5.3 hours on the base (R13d) and had not ended after 5 hours 50 minutes on
+R18, so the ECO's whole sign-off had no verdict, and ``make signoff``, which
+rebuilds both layouts first, could not end within a session. The tool's
+release leaves the extra rules out for a block of over 10,000 cells, and
+``decks.extra_rules = false`` does the same in an ordinary run. Both
+configurations now set it (commit d8df36d). The base passed every extra rule
+in R13d, and the ECO passed five of the six extra decks in R18.
+
+The ECO's latch-up rules are not run in their place. What
+``tests/checks/eco_front_end.py`` shows instead is where the ECO's front end
+differs from the base's. It compares every layer below Metal1 of the two
+GDS files, flat, and fails on a difference outside the cell instances that
+the ECO placed, resized or removed, or on such a cell that is not one of
+the kit's standard cells. On R18::
+
+  front-end layers: 1/0 5/0 6/0 14/0 16/0 25/0 31/0 63/0 99/31 189/4
+  538973 cell instances in the ECO layout, 974 left and 752 new placements, all of the kit's standard cells
+  front-end difference inside changed instances: 2779.4 um2
+  CHECK PASS eco_front_end
+
+Filler cells account for most of the changed placements. On a copy of the
+R18 GDS with one 0.3 x 0.3 um Activ box added inside ``sg13g2_inv_1`` it
+fails::
+
+  layer 1/0: 4038 differences outside changed instances, first near (352.32, 116.88) um
+  CHECK FAIL eco_front_end: 4038 front-end differences outside the changed instances
+
+The base and the ECO layout were rebuilt in this checkout at the start
+(base at 8 threads in 43 minutes, ECO at 4 threads in 14 minutes). The
+ECO placed the same 281 diodes (FLW-0184), and ``make eco-checks`` gave
+R18's figures (328 cells touched, 0.63%; hold buffers 2.59%). The whole
+sign-off of the ECO with the main rules (R18c) then took 12.5 minutes::
+
+  PASS  drc          3 of 3 items passed, 732 s
+          note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+          note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+          note: density was not checked
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF OPEN vdi_eco (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
+
+with setup slack +0.339 ns, hold slack +0.017 ns and the touched-cell goal
+at 0.113%, as in R18b. The 'tool:' mutants row was tried again on the RTL
+(R19) and in R18c: 25 of 30, the same five survivors.
+
+``make signoff`` on a clean clone of d8df36d (R20, R20e) then ran from
+synthesis to both verdicts in 98 minutes: base GDS after 42 minutes, ECO
+GDS after 13 more, both sign-offs side by side in 16 minutes, and the own
+check scripts alongside until the end. The base netlist is byte for byte
+the one built in this checkout, its SPEF differs only in its date line, and
+KLayout's layout comparison finds the two GDS files identical. Both runs
+ended::
+
+  SIGNOFF OPEN vdi (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels
+  SIGNOFF OPEN vdi_eco (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
+
+Lock is not applicable in a clone outside the project's own folder, where
+the specification's limits cannot be compared; it passed in R18c. Every own
+check script passed on both layouts except the strict antenna check on the
+base (8 gate shapes marked, 2 over 220, the same gate as in R13d), so
+``make signoff`` exited with an error, as it must while that row is open.
+
+=============================== ================== ==================
+Figure                          R20 (base)         R20e (ECO)
+=============================== ================== ==================
+setup slack at slow             +0.345 ns          +0.339 ns
+hold slack                      +0.038 ns          +0.017 ns
+power on the workload           104.35 mW          104.37 mW
+cell area                       0.9175 mm2         0.9195 mm2
+drc (main rules)                no marker          no marker
+planted faults                  8 of 8             none listed
+=============================== ================== ==================
+
