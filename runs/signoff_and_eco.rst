@@ -262,7 +262,8 @@ process after four and a half hours showed it in one flat compound operation
 unchanged at 2.1 GB since it started; the base's deck behaved the same and
 ended after 5.3 hours. The tool runs this deck flat on one thread and allows
 it nine hours at this design's patience. The pending row ``vdi_eco:drc``
-gives this with a reason that starts with 'tool:'.
+gave this with a reason that starts with 'tool:', until the main rules alone
+were run (R18c, below).
 
 A run of the kit's maximal deck in its deep mode on 8 threads, outside the
 tool, was tried on the R18 GDS as a stand-in for the latch-up rules; it had
