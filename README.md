@@ -20,7 +20,7 @@ whose reason starts with 'tool:'). The base layout is R13, built by the flow
 of commit 640c3e8 from the RTL of commit c0fdb0c. The ECO revision
 `vdi_eco` is R18, the ECO script of commit dd23bf7 on the R13 database.
 Neither flow has changed since. `make signoff` on a clean clone of commit
-d8df36d (R20) rebuilt both layouts with the same netlists and figures and
+d8df36d (R20, R20e) rebuilt both layouts with the same netlists and figures and
 ran both whole sign-offs and the own check scripts in one go, in 98
 minutes. Both sign-offs end with SIGNOFF OPEN, 29 checks passed, mutants
 the only miss (lock is not applicable outside the project's own folder; in
@@ -40,7 +40,7 @@ have not been run on the ECO layout.
 Figures come from the runs named in `runs/runs.rst`, and `runs/signoff.csv`
 holds the recorded sign-off figures of R13b and R18b.
 
-| Target | Limit | Base (R13, sign-off runs R13c, R13d and R20) | ECO (R18, sign-off runs R18, R18b, R18c and R20) | Source |
+| Target | Limit | Base (R13, sign-off runs R13c, R13d and R20) | ECO (R18, sign-off runs R18, R18b, R18c and R20e) | Source |
 |---|---|---|---|---|
 | throughput (bench workload) | 8 pixels per cycle | 8.000 | same RTL | sign-off bench |
 | frame period with every record checked | at most 8,892 cycles | 8,892 | same RTL | sign-off bench |
@@ -52,7 +52,7 @@ holds the recorded sign-off figures of R13b and R18b.
 | hold at fast | slack at least 0, 40 ps base, 60 ps ECO uncertainty | +0.038 ns (func and shift) | +0.017 ns (func), +0.026 ns (shift) | sign-off |
 | hold at slow | slack at least 0 | +0.107 ns (func), +0.181 ns (shift) | +0.028 ns (func), +0.165 ns (shift) | sign-off |
 | max transition | 1.0 ns base, 0.75 ns ECO | no pin over | no pin over (worst 0.715 ns) | sign-off |
-| touched cells in the ECO | at most 4% | n/a | 328 cells, 0.63% (own check: 302 added with the diodes, 26 resized); sign-off's goal 0.113% (21 added, 26 resized, 12 moved, without the diodes; R18c, R20) | own ECO check, sign-off frozen |
+| touched cells in the ECO | at most 4% | n/a | 328 cells, 0.63% (own check: 302 added with the diodes, 26 resized); sign-off's goal 0.113% (21 added, 26 resized, 12 moved, without the diodes; R18c, R20e) | own ECO check, sign-off frozen |
 | hold buffers after the ECO | under 8% of cell area | 2.59% | 2.59% | own ECO check |
 | clock-pin slew at slow and fast, both modes | 0.5 ns | 0.230 ns worst at slow | 0.230 ns | own script |
 | clock insertion delay at slow | 2.5 ns | 2.451 ns latest leaf | 2.454 ns latest leaf | own script |
@@ -60,9 +60,9 @@ holds the recorded sign-off figures of R13b and R18b.
 | hold at the SRAM pins | slack at least 0 | +0.062 ns fast | +0.026 ns fast, +0.002 ns slow | own script |
 | static IR drop per rail | 2% | 0.14% (assumed feed points, estimate) | 0.14% (estimate) | sign-off |
 | power on the workload | none | 104.35 mW | 104.37 mW | sign-off |
-| kit DRC deck | no marker | none: main rules (R20); all six extra decks too in R13d (the latch-up deck took 19,006 s) | none: main rules (R18c, R20); 5 of 6 extra decks in R18, whose latch-up deck did not end in 5 hours 50 minutes | sign-off |
+| kit DRC deck | no marker | none: main rules (R20); all six extra decks too in R13d (the latch-up deck took 19,006 s) | none: main rules (R18c, R20e); 5 of 6 extra decks in R18, whose latch-up deck did not end in 5 hours 50 minutes | sign-off |
 | antennas | kit rules; strict deck up to 220 | kit rules met; strict deck 225.9 on one gate (open) | kit rules met; strict deck 201.9 worst, none over 220 | sign-off, own script |
-| LVS | clean | clean (SRAMs as black boxes) | clean (R18, R18b, R18c, R20) | sign-off |
+| LVS | clean | clean (SRAMs as black boxes) | clean (R18, R18b, R18c, R20e) | sign-off |
 | gate-level bench, coverage | every run; 90% | 24 of 24; lines 99.76%, branches 99.70% | 24 of 24; same RTL | sign-off |
 | mutants | 26 of 30, 14 of 20 | 25 of 30 (open), 19 of 20 | same | sign-off |
 | planted faults | each caught | 8 of 8 (R13b, R13d, R20) | same RTL; the ECO configuration lists none | sign-off |
@@ -95,7 +95,7 @@ Closed:
   one whole run, in both modes at every corner, DRC and LVS included (R20;
   R13d with the kit's extra DRC rules too);
 - on the ECO layout every check of the sign-off tool but mutants passes in
-  one whole run (R18c: SIGNOFF OPEN, 30 passed; R20);
+  one whole run (R18c: SIGNOFF OPEN, 30 passed; R20e);
 - the ECO revision `vdi_eco` meets 60 ps of hold uncertainty and 0.75 ns of
   maximum transition by 21 added and 26 resized cells, and puts a diode
   beside each of 281 SRAM input pins with a far driver, which clears the
