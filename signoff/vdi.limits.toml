@@ -83,3 +83,14 @@ min = 8.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 8892
+
+# OUTLINE
+# Fixed at RTL freeze: the core at 52% starting utilization, a strip of
+# about 7:1, 5,385.12 x 790.02 um of die (4,254,353 um2), with room for rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 4300000
+
+[[goal]]
+figure = "die_height_um"
+max = 800
