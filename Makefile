@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 
-.PHONY: all synth floorplan place cts grt route final gds pictures eco-picture eco handoff handoff-eco signoff flow check-flow \
+.PHONY: all synth floorplan place cts grt route final gds pictures eco handoff handoff-eco signoff flow check-flow \
         check-floorplan early cases check-cases ci clean FORCE
 
 all: flow
@@ -34,9 +34,10 @@ STAMPS = $(WORK)/stamps/$(VARIANT)
 
 INPUTS_synth     = design.json $(RTL_FILES) flow/vdi.sdc
 INPUTS_floorplan = flow/floorplan.tcl flow/scan_replace.tcl flow/tracks.tcl flow/macros.tcl flow/pdn.tcl
-INPUTS_place     = flow/vdi.pins flow/pins.tcl flow/scan_chains.tcl flow/place.tcl flow/detail_place.tcl
+INPUTS_place     = flow/vdi.pins flow/pins.tcl flow/place_regions.tcl flow/scan_chains.tcl \
+                   flow/release_regions.tcl flow/place.tcl flow/detail_place.tcl
 INPUTS_cts       = flow/vdi.sdc flow/cts_prepare.tcl flow/cts.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl
-INPUTS_grt       = flow/global_route.tcl flow/antennas.tcl flow/clock_report.tcl
+INPUTS_grt       = flow/global_route.tcl flow/sram_diodes.tcl flow/antennas.tcl flow/clock_report.tcl
 INPUTS_route     = flow/extract.tcl flow/route_repair.tcl
 
 $(STAMPS)/%.sum: FORCE | $(STAMPS)
@@ -107,7 +108,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 # PICTURES
 PICTURES = $(WORK)/pictures/$(VARIANT)
 
-pictures: $(PICTURES)/placed.png $(PICTURES)/cts.png $(PICTURES)/final.png
+pictures: $(PICTURES)/placed.png $(PICTURES)/cts.png $(PICTURES)/final.png $(PICTURES)/lanes.png \
+          $(PICTURES)/diodes.png
 
 $(PICTURES)/placed.png: $(RESULTS)/3_place.odb flow/picture.py
 $(PICTURES)/cts.png: $(RESULTS)/4_cts.odb flow/picture.py
@@ -115,6 +117,17 @@ $(PICTURES)/final.png: $(RESULTS)/6_final.odb flow/picture.py
 
 $(PICTURES)/%.png:
 	python3 flow/picture.py $< $@
+
+# Each lane's bank and registers in a colour of their own, and the result
+# SRAM with the combine unit's registers.
+LANE_MARKS = $(foreach lane,0 1 2 3 4 5 6 7,--mark 'g_lane\[$(lane)\]*') --mark 'combine.*,result_bank.*'
+
+$(PICTURES)/lanes.png: $(RESULTS)/6_final.odb flow/picture.py
+	python3 flow/picture.py $< $@ $(LANE_MARKS)
+
+# SRAM input diodes (blue) along the result SRAM's pin edge, 200 x 50 um.
+$(PICTURES)/diodes.png: $(RESULTS)/6_final.odb flow/picture.py
+	python3 flow/picture.py $< $@ --window 2560,530,2760,580 --mark 'sram_diode_*'
 
 $(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds
 
@@ -140,12 +153,6 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(STAMPS)/eco.sum
 	$(ORFS_ECO) do-6_report do-gds
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
-
-# The ECO's diodes (blue) along the result SRAM's pin edge, 200 x 50 um.
-eco-picture: $(PICTURES)/eco_diodes.png
-
-$(PICTURES)/eco_diodes.png: $(ECO_RESULTS)/6_final.odb flow/picture.py
-	python3 flow/picture.py $< $@ --window 2560,530,2760,580 --mark 'eco_sram_diode_*'
 
 # HAND-OFF VIEWS
 # Abstract, netlists, plain constraints for both modes, parasitics and a

@@ -43,7 +43,11 @@ export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macros.tcl
 export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/place_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/release_regions.tcl
+export PLACE_FENCES                 ?= 0
+export FENCE_DENSITY                 = 0.5
 export PIN_ORDER_FILE          = $(FLOW_DIR)/vdi.pins
 export PRE_IO_PLACEMENT_TCL    = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H             = Metal3

@@ -9,3 +9,5 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # REPAIR MARGIN
 # Repair after global routing aims above zero setup slack, as at the tree.
 set ::env(SETUP_SLACK_MARGIN) $::env(SIGNOFF_SETUP_MARGIN)
+
+source [file join [file dirname [info script]] sram_diodes.tcl]

@@ -25,7 +25,7 @@ SRAM_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "l
 # earlier ones. Clock cells and wires are copied to 1000/0 before drawing.
 SIGNAL_LAYERS = ["10/0", "30/0", "50/0", "67/0"]
 CLOCK_LAYER = "1000/0"
-MARK_LAYER = "1001/0"
+MARK_COLOURS = [0x1030d0, 0xd07000, 0x008040, 0x9000b0, 0xc00060, 0x007090, 0x707000, 0x5060ff, 0x00b0b0]
 LAYERS = [
     ("189/4 #1..", 0xb8c4e0, 0),    # standard cells and SRAMs
     ("50/4", 0x909090, 0),          # SRAM obstructions on Metal4
@@ -35,13 +35,16 @@ LAYERS = [
     ("67/0 #0", 0xe0a8e0, 0),       # Metal5
     ("189/4 #0", 0x000000, 1),      # die outline
     (CLOCK_LAYER, 0xd00000, 0),     # clock cells and wires
-    (MARK_LAYER, 0x1030d0, 0),      # cells named by --mark
 ]
 
 
-def write_def(database, folder, mark):
+def mark_layer(index):
+    return f"{1001 + index}/0"
+
+
+def write_def(database, folder, marks):
     """Write the DEF of an OpenROAD database, the names of its clock nets and
-    the cells whose names match the pattern mark."""
+    the cells whose names, without escapes, match each pattern of marks."""
     script = os.path.join(folder, "write_def.tcl")
     layout = os.path.join(folder, "layout.def")
     clocks = os.path.join(folder, "clock_nets.txt")
@@ -59,8 +62,13 @@ foreach net [[ord::get_db_block] getNets] {{
     }}
 }}
 foreach inst [[ord::get_db_block] getInsts] {{
-    if {{[string match {{{mark}}} [$inst getName]]}} {{
-        puts $file "mark [$inst getName]"
+    set name [string map [list \\\\ {{}}] [$inst getName]]
+    foreach {{index patterns}} {{{" ".join(f"{index} {{{pattern}}}" for index, pattern in enumerate(marks))}}} {{
+        foreach pattern [split $patterns ,] {{
+            if {{[string match $pattern $name]}} {{
+                puts $file "mark$index $name"
+            }}
+        }}
     }}
 }}
 close $file
@@ -73,12 +81,12 @@ close $file
 def copy_clock_wires(layout, clocks):
     """Copy the wires of the clock nets, and the cells that drive them, onto
     the clock layer. Cells are grown by 2 um so that they show at this scale."""
-    names = {"net": set(), "cell": set(), "mark": set()}
+    names = {"net": set(), "cell": set()}
     if clocks:
         with open(clocks) as file:
             for line in file:
                 kind, name = line.split(maxsplit=1)
-                names[kind].add(name.strip().replace("\\", ""))
+                names.setdefault(kind, set()).add(name.strip().replace("\\", ""))
     top = layout.top_cell()
     target = layout.layer(pya.LayerInfo.from_string(CLOCK_LAYER))
     for source in SIGNAL_LAYERS:
@@ -88,14 +96,15 @@ def copy_clock_wires(layout, clocks):
         for shape in top.shapes(index).each():
             if shape.prop_id and str(shape.property(1)).replace("\\", "") in names["net"]:
                 top.shapes(target).insert(shape.polygon)
-    marked = layout.layer(pya.LayerInfo.from_string(MARK_LAYER))
+    marked = [layout.layer(pya.LayerInfo.from_string(mark_layer(index))) for index in range(len(MARK_COLOURS))]
     grow = round(2.0 / layout.dbu)
     for instance in top.each_inst():
         name = str(instance.property(1)).replace("\\", "") if instance.prop_id else ""
         if name in names["cell"]:
             top.shapes(target).insert(instance.bbox().enlarged(grow, grow))
-        if name in names["mark"]:
-            top.shapes(marked).insert(instance.bbox())
+        for index, layer in enumerate(marked):
+            if name in names.get(f"mark{index}", ()):
+                top.shapes(layer).insert(instance.bbox())
 
 
 def render(layout, clocks, picture, width, window):
@@ -125,7 +134,8 @@ def render(layout, clocks, picture, width, window):
     view.set_config("text-visible", "false")
     view.set_config("cell-box-visible", "false")
     view.clear_layers()
-    for source, colour, dither in LAYERS:
+    marks = [(mark_layer(index), colour, 0) for index, colour in enumerate(MARK_COLOURS)]
+    for source, colour, dither in LAYERS + marks:
         properties = pya.LayerPropertiesNode()
         properties.source = source
         properties.fill_color = colour
@@ -148,10 +158,14 @@ def main():
     parser.add_argument("picture", help="PNG to write")
     parser.add_argument("--width", type=int, default=1400, help="width in pixels")
     parser.add_argument("--window", default="", help="X0,Y0,X1,Y1 in um; the whole die by default")
-    parser.add_argument("--mark", default="", help="cells whose names match this pattern are drawn in blue")
+    parser.add_argument("--mark", action="append", default=[],
+                        help="cells whose names match one of these patterns, separated by commas, are drawn "
+                        "in colour; repeat for more colours")
     arguments = parser.parse_args()
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.picture)), exist_ok=True)
+    if len(arguments.mark) > len(MARK_COLOURS):
+        sys.exit(f"at most {len(MARK_COLOURS)} --mark patterns")
     with tempfile.TemporaryDirectory() as folder:
         layout, clocks = arguments.database, ""
         if layout.endswith(".odb"):
