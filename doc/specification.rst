@@ -245,6 +245,11 @@ took the smallest, which comes nearest:
 16              44,702
 =============== =====================================
 
+The block's size is therefore the measured one, 35,010 logic cells at
+``NUM_MASKS`` 4, in place of the 31,000 that were first estimated. At RTL
+freeze synthesis gives 35,480 logic cells and 45,320 cells with buffers,
+7,378 of them flops. The floorplan below is sized from these cells.
+
 Center tracker
 --------------
 
@@ -412,15 +417,30 @@ pins or against its supply straps. A gap between two SRAMs of one row is
 about 484 um wide, 464 um inside the halos, and lies across the channel from
 an SRAM of the other row.
 
-Each bank's bin update logic is to lie along its own pin edge, with its geometry
-lane beside it, and the register file by the output stream. The signals that
-run along the strip (the frame's center, the sweep commands and the long legs
-of the adder tree) are registered on the way, as *Beam center and host
-writes* and *Passes* describe. No placement region is set yet, and in the
-current layout the placer spreads the logic over the middle of the channel
-and into the gaps, so the banks at both ends lie farthest from their logic.
+The placer is left free, and it spreads the logic over the middle of the
+channel and into the gaps. The lanes in the middle keep their registers
+within about 100 to 200 um of their bank's pin edge (median), while the banks
+at both ends and the result SRAM lie farthest from their logic. In the base
+layout a tenth of the registers of lanes 0 and 7 stand more than 1.4 mm from
+their bank, and the combine unit's registers 0.84 mm from the result SRAM on
+average. The signals that run along the strip (the frame's center, the sweep
+commands and the long legs of the adder tree) are registered on the way, as
+*Beam center and host writes* and *Passes* describe.
+
+We also tried fences for global placement (trial R21): each lane along its
+bank's pin edge, the combine unit by the result SRAM, the output stream and
+register file by the output pins, and the command path by the command pins.
+They brought every unit's registers to within about 90 um of its pins on
+average, but the frame's center and ring width then fan out from one
+register to lanes at both ends of the strip. At global route the worst setup
+slack fell from +0.098 to +0.015 ns and the wire grew by 21%, so the base
+layout keeps the free placement. The fences stay in the flow, switched off.
+
 A buffer stands in front of every SRAM read data pin whose load lies more
-than 60 um away. Placement guides for each bank's logic are still to come.
+than 60 um away. Before global routing an antenna diode is placed beside
+every SRAM input pin whose driver is more than 40 um away (286 pins), since
+the SRAM abstract holds less of the pins' internal metal than the layout
+and the router's antenna check underrates those nets.
 
 Pins
 ~~~~
@@ -551,13 +571,31 @@ Clock tree
 - The registers at the ports must lie near the mean arrival, within the window
   that the sign-off clock check allows for a block with macros (3% of the
   period or 500 ps).
-- The SRAM clock pins are taken about 0.5 ns ahead of the pin registers, as
-  documented useful skew. The read capture gains 0.5 ns (1.90 ns after the
-  derated access instead of 1.40 ns). The SRAM inputs have large hold times at
-  the slow corner (1.03 ns on DIN, 0.85 ns on ADDR), and with their launching
-  flops clocked 0.5 ns later most of that turns into positive slack without
-  delay chains. The write stage pays the 0.5 ns from its setup time, which its
-  3:1 multiplexer and 25-bit adder can afford.
+- The SRAM clock pins are taken ahead of the registers that capture their
+  read data, as documented useful skew. The tree aims at 0.5 ns, and the lead
+  must lie between 0.2 and 1.3 ns, measured at the slow corner without the
+  derate against the mean arrival at those registers. We derived the window
+  from the SRAM's Liberty figures and the paths of the base layout.
+
+  - The read capture sets the lower end. The derated access leaves 1.40 ns,
+    of which the capturing flop's setup takes 0.34 ns and the uncertainty
+    0.25 ns. The farthest pin register, behind a read buffer and three
+    repeaters in lane 4, lies 0.86 ns from ``A_DOUT``. With the derate of the
+    clock paths it needs 0.14 ns of lead, and 0.17 ns with sign-off's maximum
+    RC.
+  - The SRAM inputs hold for up to 0.85 ns on ADDR and 1.03 ns on DIN at the
+    slow corner, and for 0.34 ns and 0.40 ns at the fast corner. The address
+    registers drive their pins about 0.3 ns after the clock, so an address pin
+    without a delay cell needs about 0.68 ns of lead for the slow corner's
+    hold and 0.58 ns for the fast one's. One ``sg13g2_dlygate4sd3_1`` (0.59 ns
+    at slow, 0.27 ns at fast) brings this down to 0.13 ns, so inside the
+    window no input needs a chain of delay cells. The data pins of the lanes
+    sit behind the adder and need no delay cell from 0.42 ns up.
+  - The write stage sets the upper end. Its longest path runs from the operand
+    select through the carry of the 25-bit adder to ``B_DIN`` in 7.2 ns, and
+    the data pins' setup time of -0.81 ns gives 0.81 ns back. In lane 3 this
+    path keeps 1.09 ns of slack at a lead of 0.43 ns, and 0.84 ns with
+    sign-off's maximum RC, so the lead may grow to 1.3 ns.
 - Base hold repair keeps a margin of at least 20 ps above the 40 ps
   uncertainty, so that the ECO's 60 ps reopens few endpoints.
 
@@ -575,11 +613,9 @@ non-negative in both modes, and the revision must stay equivalent to the
 frozen RTL.
 
 The revision is a script on the final base database. It removes the fill,
-puts an antenna diode beside each SRAM input pin whose driver is more than
-40 um away (the SRAMs' abstracts hold less of their internal metal than
-their layout, so the router's antenna check underrates those nets), repairs
-slew, capacitance and hold against the new constraints on the base flow's
-extracted parasitics, and recovers setup by sizing and pin swaps alone. Only new and resized cells are legalized, the nets whose pins changed
+repairs slew, capacitance and hold against the new constraints on the base
+flow's extracted parasitics, and recovers setup by sizing and pin swaps
+alone. Only new and resized cells are legalized, the nets whose pins changed
 and the clock trunk are routed again, antennas are repaired and the fill is
 placed anew. Its sign-off configuration includes the base's limits, reads the
 ECO constraints in both modes and holds the ports, pins, outline, clock tree
@@ -678,8 +714,9 @@ missing:
   unknown after reset;
 - the slew at every pin of both clock trees at each corner and mode, against
   0.5 ns (R8);
-- the insertion delay at the slow corner against 2.5 ns, with the lead of the
-  SRAM clock pins over the register leaves (R9, R14);
+- the insertion delay at the slow corner against 2.5 ns, and the lead of each
+  SRAM's clock pins over the registers that capture its read data, held to
+  the window given under Clock tree (R9, R14);
 - a hold slack histogram at every SRAM input at the fast and slow corners
   (R14);
 - the starting utilization and the outline;

@@ -1,12 +1,13 @@
 #!/bin/sh
-# usage: insertion_delay.tcl ODB CORNER MODE SDC [PARASITICS] [LIMIT_NS] \
+# usage: insertion_delay.tcl ODB CORNER MODE SDC [PARASITICS] [LIMIT_NS] [LEAD_MIN_NS] [LEAD_MAX_NS] \
 export CHECK_ARGS="$*"; exec openroad -exit -no_init -no_splash -threads 4 "$0"
 
 set check insertion_delay
 source [file join [file dirname [info script]] timing_setup.tcl]
 
-set arguments [check_arguments "ODB CORNER MODE SDC \[PARASITICS\] \[LIMIT_NS\]" 4 6]
-lassign $arguments odb corner mode sdc parasitics limit
+set arguments [check_arguments \
+    "ODB CORNER MODE SDC \[PARASITICS\] \[LIMIT_NS\] \[LEAD_MIN_NS\] \[LEAD_MAX_NS\]" 4 8]
+lassign $arguments odb corner mode sdc parasitics limit lead_min lead_max
 if {$parasitics eq ""} {
     set parasitics placement
 }
@@ -14,6 +15,17 @@ if {$limit eq ""} {
     set limit 2.5
 }
 number $limit "the insertion delay limit"
+
+# The default window, like the default limit, holds at the slow corner.
+if {$lead_min eq ""} {
+    set lead_min 0.2
+}
+if {$lead_max eq ""} {
+    set lead_max 1.3
+}
+number $lead_min "the lowest SRAM clock lead"
+number $lead_max "the highest SRAM clock lead"
+
 load_design $odb $corner $mode $sdc $parasitics
 require_clock_tree
 
@@ -71,7 +83,8 @@ foreach clock {clk_core clk_cmd} {
 # SRAM CLOCK LEAD
 # Each SRAM clock pin is compared with the mean of every clk_core register
 # and with the mean of the registers that capture its A_DOUT, through
-# buffers if repair put any in between.
+# buffers if repair put any in between. The lead over those registers must
+# lie between lead_min and lead_max.
 proc capture_leaves {inst} {
     set leaves {}
     set nets {}
@@ -97,6 +110,7 @@ proc capture_leaves {inst} {
 
 set core_mean [dict get $register_means clk_core]
 set srams 0
+set outside {}
 puts [format "%-36s %7s %7s %9s %7s %9s" SRAM A_CLK B_CLK "vs mean" capture "vs capture"]
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -108,8 +122,13 @@ foreach inst [[ord::get_db_block] getInsts] {
         fail "no capture registers found behind [$inst getName]/A_DOUT"
     }
     set capture [mean $leaves]
-    puts [format "%-36s %7.3f %7.3f %9.3f %7.3f %9.3f" [string map {\\ {}} [$inst getName]] $a_clock $b_clock \
-        [expr {$core_mean - $a_clock}] $capture [expr {$capture - $a_clock}]]
+    set name [string map {\\ {}} [$inst getName]]
+    set lead [expr {$capture - $a_clock}]
+    puts [format "%-36s %7.3f %7.3f %9.3f %7.3f %9.3f" $name $a_clock $b_clock \
+        [expr {$core_mean - $a_clock}] $capture $lead]
+    if {$lead < $lead_min || $lead > $lead_max} {
+        lappend outside [format "%s %.3f ns" $name $lead]
+    }
 }
 if {!$srams} {
     fail "no SRAMs in $odb"
@@ -117,8 +136,14 @@ if {!$srams} {
 
 # VERDICT
 puts [format "worst insertion delay %.3f ns on %s, corner %s, limit %.3f ns" $worst $worst_clock $corner $limit]
+puts [format "SRAM clock leads over their capture registers: %d of %d outside %.3f to %.3f ns" \
+    [llength $outside] $srams $lead_min $lead_max]
 if {$worst > $limit} {
     fail [format "insertion delay %.3f ns on %s at corner %s, over %.3f ns, at %s" $worst $worst_clock \
         $corner $limit $worst_pin]
+}
+if {[llength $outside]} {
+    fail [format "SRAM clock lead outside %.3f to %.3f ns at corner %s: %s" $lead_min $lead_max $corner \
+        [join $outside ", "]]
 }
 pass
