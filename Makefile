@@ -155,28 +155,38 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(STAMPS)/eco.sum
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS
-# Abstract, netlists, plain constraints for both modes, parasitics and a
-# timing model for each corner, written from a final database. The SPEF is
-# the flow's extraction with the kit's nominal rules. make handoff-eco
-# writes the ECO revision's views.
+# Layout, database, abstract, netlists, plain constraints for both modes,
+# parasitics, a timing model for each corner, timing reports at slow and
+# fast, pin lists and a manifest, all from one final database. The folder is
+# emptied first, so that the manifest lists only this run's files. make
+# handoff-eco writes the ECO revision's views.
 HANDOFF = build/handoff
 
+# Each session loads one corner, and the timing models one each, since with
+# several corners loaded the fast model takes the slow corner's clock to
+# output. The models read the plain SDC of mode func written just before.
 define handoff_views
+	rm -rf $(2)
 	mkdir -p $(2)
 	cp $(1)/6_final.gds $(2)/vdi.gds
+	cp $(1)/6_final.odb $(2)/vdi.odb
 	cp $(1)/6_final.spef $(2)/vdi.spef
-	flow/handoff.tcl $(1)/6_final.odb $(2)/vdi.spef $(3) $(2) sdc:vdi
-	flow/handoff.tcl $(1)/6_final.odb $(2)/vdi.spef $(4) $(2) sdc:vdi_scan
-	for view in lef verilog slow typ fast; do \
-	    flow/handoff.tcl $(1)/6_final.odb $(2)/vdi.spef $(2)/vdi.sdc $(2) $$view || exit 1; \
+	cp flow/vdi.pins $(2)/vdi.pins
+	flow/handoff.tcl $(2)/vdi.odb $(2)/vdi.spef $(3) $(2) slow func lef verilog pins sdc:vdi timing
+	flow/handoff.tcl $(2)/vdi.odb $(2)/vdi.spef $(4) $(2) slow shift sdc:vdi_scan timing
+	flow/handoff.tcl $(2)/vdi.odb $(2)/vdi.spef $(3) $(2) fast func timing
+	flow/handoff.tcl $(2)/vdi.odb $(2)/vdi.spef $(4) $(2) fast shift timing
+	for corner in slow typ fast; do \
+	    flow/handoff.tcl $(2)/vdi.odb $(2)/vdi.spef $(2)/vdi.sdc $(2) $$corner func liberty || exit 1; \
 	done
+	flow/handoff_manifest.sh $(2) $(5) $(1) $(3) $(4)
 endef
 
 handoff: $(RESULTS)/6_final.gds
-	$(call handoff_views,$(RESULTS),$(HANDOFF)/base,flow/vdi.sdc,flow/vdi_scan.sdc)
+	$(call handoff_views,$(RESULTS),$(HANDOFF)/$(VARIANT),flow/vdi.sdc,flow/vdi_scan.sdc,$(VARIANT))
 
 handoff-eco: $(ECO_RESULTS)/6_final.gds
-	$(call handoff_views,$(ECO_RESULTS),$(HANDOFF)/eco,eco/vdi_eco.sdc,eco/vdi_eco_scan.sdc)
+	$(call handoff_views,$(ECO_RESULTS),$(HANDOFF)/eco,eco/vdi_eco.sdc,eco/vdi_eco_scan.sdc,eco)
 
 # SIGN-OFF
 SIGNOFF_OUT  ?= $(WORK)/signoff_full
