@@ -5,8 +5,8 @@
 # pins, the combine unit by the result SRAM, the output stream and register
 # file by the output pins, the command path by the command pins. The fences
 # hold for global placement only and are taken away after it, so that
-# repair and clock buffers are placed freely. They are off by default: in
-# trial R21 they cost 83 ps of setup and 21% of wire at global route.
+# repair and clock buffers are placed freely. They are off by default: in a
+# trial they cost 83 ps of setup and 21% of wire at global route.
 if {!$::env(PLACE_FENCES)} {
     utl::info FLW 192 "Placement fences are off."
     return

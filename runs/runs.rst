@@ -38,6 +38,13 @@ R19   mutants retry (RTL)      213c774  4            n/a        n/a        n/a  
 R18c  ECO, sign-off, whole     d8df36d  4            +0.339     0          +0.017     0        0     0.919        *Whole sign-off, clean rebuild and ECO*
 R20   clean rebuild, sign-off  d8df36d  4            +0.345     0          +0.038     0        0     0.918        *Whole sign-off, clean rebuild and ECO*
 R20e  ECO, clean rebuild       d8df36d  4            +0.339     0          +0.017     0        0     0.919        *Whole sign-off, clean rebuild and ECO*
+R21   fence trial, placement   eedebad  4            -0.910     -13.411    -0.446     n/a      n/a   n/a          *New base layout and its ECO*
+R21   fence trial, clock tree  eedebad  4            -0.011     -0.011     +0.060     n/a      n/a   n/a          *New base layout and its ECO*
+R21   fence trial, global rt.  eedebad  4            +0.015     0          +0.060     0        n/a   n/a          *New base layout and its ECO*
+R22   global route             eedebad  4            +0.098     0          +0.060     0        n/a   n/a          *New base layout and its ECO*
+R22   repaired route (flow)    eedebad  4            +0.452     0          +0.050     0        0     0.919        *New base layout and its ECO*
+R22   sign-off, whole          eedebad  4            +0.240     0          +0.048     0        0     0.919        *New base layout and its ECO*
+R23   ECO, sign-off, whole     eedebad  4            +0.256     0          +0.028     0        0     0.919        *New base layout and its ECO*
 ===== ======================== ======== ============ ========== ========== ========== ======== ===== ============ ===========================
 
 Hold in R03 and R05 is the worst at slow with ideal clocks, all at SRAM
@@ -81,4 +88,14 @@ mutants alone open. R20 and R20e are ``make signoff`` on a clean clone of
 d8df36d, which rebuilt the base and the ECO layout and ran both whole
 sign-offs; both ended with SIGNOFF OPEN, mutants alone open. Their DRC
 column is the kit's main rules.
+
+R21 is the trial of placement fences (``PLACE_FENCES=1``) from the R13
+floorplan, stopped in detailed routing; its rows are the flow's own view.
+R22 is the new base layout: the flow of commit eedebad, with a diode at
+every SRAM input whose driver is more than 40 um away, from the clock tree
+database of R13, which that flow rebuilds unchanged (its placement and clock
+tree rows are those of R13). R23 is the ECO revision on R22. R22 and R23 are
+whole sign-off runs with ``--record``; both end SIGNOFF OPEN, mutants alone
+open. R22x, a run of the kit's extra DRC rules on R22 alone, is given in
+*New base layout and its ECO*.
 

@@ -2,33 +2,33 @@ name,figure,value
 vdi,bench_frame_cycles,8892
 vdi,bench_pixels_per_cycle,8
 vdi,bench_ready_cycles,579
-vdi,cell_area_um2,917542
+vdi,cell_area_um2,918865
 vdi,core_area_um2,4.11675e+06
 vdi,die_area_um2,4.25435e+06
 vdi,excepted_endpoints,3775
 vdi,exceptions,15
-vdi,hold_slack_ns,0.038453
+vdi,hold_slack_ns,0.047941
 vdi,max_delays_ns,8
 vdi,period_ns,8.333
-vdi,power_mw,104.352
-vdi,setup_slack_ns,0.345295
+vdi,power_mw,104.37
+vdi,setup_slack_ns,0.239926
 vdi,synth_cells,45311
 vdi,timed_endpoints,31977
-vdi,wire_length_um,2.47963e+06
+vdi,wire_length_um,2.48018e+06
 vdi_eco,bench_frame_cycles,8892
 vdi_eco,bench_pixels_per_cycle,8
 vdi_eco,bench_ready_cycles,579
-vdi_eco,cell_area_um2,919454
+vdi_eco,cell_area_um2,919231
 vdi_eco,core_area_um2,4.11675e+06
 vdi_eco,die_area_um2,4.25435e+06
-vdi_eco,eco_touched_pct,0.113166
+vdi_eco,eco_touched_pct,0.125887
 vdi_eco,excepted_endpoints,3775
 vdi_eco,exceptions,15
-vdi_eco,hold_slack_ns,0.016593
+vdi_eco,hold_slack_ns,0.027679
 vdi_eco,max_delays_ns,8
 vdi_eco,period_ns,8.333
-vdi_eco,power_mw,104.369
-vdi_eco,setup_slack_ns,0.338535
+vdi_eco,power_mw,104.372
+vdi_eco,setup_slack_ns,0.256269
 vdi_eco,synth_cells,45311
 vdi_eco,timed_endpoints,31977
-vdi_eco,wire_length_um,2.48198e+06
+vdi_eco,wire_length_um,2.4817e+06

@@ -188,8 +188,10 @@ relative work folder that make passes gave no report (``CHECK FAIL
 strict_antenna: no report from klayout``). The script now makes both paths
 absolute.
 
-``runs/layout_eco_diodes.png`` (``make eco-picture``) shows the diodes in blue
-along 200 um of the result SRAM's pin edge, with the clock wires in red.
+A picture of the diodes along 200 um of the result SRAM's pin edge was
+committed with this run. It has been replaced by the base layout's picture
+``runs/layout_diodes.png`` (R22), since the base flow now places the
+diodes.
 
 A clean clone of commit dd23bf7 with the R13 base build ran ``make eco``
 and wrote a DEF and netlist byte for byte those of R18.
@@ -232,15 +234,15 @@ then failed on the base at 225.9 and passed on R18.
 
 The kit's decks, each flat on one thread:
 
-=========================== ================== ==================
-Deck                        R13 (R13d)         R18
-=========================== ================== ==================
-main: front end, back end   no marker          no marker
-main: wells                 no marker          no marker
+=========================== =================== ============================
+Deck                        R13 (R13d)          R18
+=========================== =================== ============================
+main: front end, back end   no marker           no marker
+main: wells                 no marker           no marker
 extra 0 (181 rules)         no marker, 11,662 s no marker, 11,569 s
-extra 1, 2, 3, 5            no marker          no marker
+extra 1, 2, 3, 5            no marker           no marker
 extra 4 (latch-up)          no marker, 19,006 s not ended, after 5 h 50 min
-=========================== ================== ==================
+=========================== =================== ============================
 
 The base run then ended::
 
