@@ -7,7 +7,10 @@ from the first round and R17 to R20 from a second reading of the plan. Each
 finding below was fixed in the plan or the specification, and each names the
 bench run, unit bench or flow check that covers it, as listed in *VDI block
 specification*, section Verification plan. Bench runs are named by their
-plusarg (``test=NAME``).
+plusarg (``test=NAME``). Every bench run passes on the RTL and on the
+synthesized and final netlists of both final layouts, the base layout and
+the ECO revision, which *Runs* names R22 and R23 (run names, not findings).
+The layout checks below were run on both final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -72,12 +75,14 @@ plusarg (``test=NAME``).
        which the ECO cannot repair
      - Clock repeaters at most 1 mm apart, 0.5 ns at every clock pin at the
        slow corner
-     - clock slew script on the first routed database
+     - clock slew script at both corners in both modes on R22 and R23
+       (0.225 ns worst at slow)
    * - R9 insertion delay
      - minor
      - External delays taken from the clock port leave no room
      - Budgets count from the mean arrival; insertion delay at most 2.5 ns
-     - insertion delay script
+     - insertion delay script on R22 and R23 (2.449 ns latest leaf); port
+       budgets and register skew in sign-off
    * - R10 outside slot
      - minor
      - Slot 512 aliases bin 0
@@ -105,19 +110,19 @@ plusarg (``test=NAME``).
        reopens them
      - SRAM clock pins about 0.5 ns early as documented useful skew; hold
        margin
-     - hold histogram at the SRAM pins after the tree and on the final base
-       and ECO layouts; ECO sign-off with 60 ps
+     - hold histogram at the SRAM pins and the SRAM clock lead window on
+       R22 and R23; sign-off hold of R23 with 60 ps
    * - R15 chain length
      - minor
      - Nine chains exceed 800 flops
      - Thirteen chains, twelve on ``clk_core``
-     - scan report, floorplan check
+     - scan report, floorplan check, scan shift simulation of R22 and R23
    * - R16 Metal5 straps
      - minor
      - Horizontal Metal5 straps over the channel never meet the horizontal
        Metal1 rails
      - Metal5 straps only over the SRAMs; rails go straight to TopMetal1
-     - grid check and IR report
+     - sign-off grid and IR checks on R22 and R23
    * - R17 stale command after command reset
      - serious
      - Empty FIFO at pointers 5 and 5; ``rst_cmd_n`` clears the write pointer

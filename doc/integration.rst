@@ -17,32 +17,50 @@ Hand-off views
 
 ``make handoff`` writes the views of the base layout into build/handoff/base,
 and ``make handoff-eco`` those of the ECO revision into build/handoff/eco.
-Each set comes from one final database.
+Each set comes from one final database, and its ``MANIFEST.txt`` lists
+every file with its size and SHA-256, the commit and the database it came
+from.
 
-========================= ==========================================================
-View                      Content
-========================= ==========================================================
-``vdi.gds``               the layout, with fill, as sign-off reads it
-``vdi.lef``               abstract: outline, pins, obstructions on every used layer
-``vdi.v``                 final netlist, with scan chains and clock trees
-``vdi_power.v``           the same netlist with supply connections
-``vdi.sdc``               constraints of mode ``func``, scan controls held at 0
-``vdi_scan.sdc``          constraints of mode ``shift``, scan controls held at 1
-``vdi.spef``              parasitics, extracted with the kit's nominal rules
-``vdi_slow.lib``,         timing models at the slow, typical and fast corners, mode
-``vdi_typ.lib``,          ``func``, with propagated clocks and the extracted
-``vdi_fast.lib``          parasitics
-========================= ==========================================================
+============================== ==========================================================
+View                           Content
+============================== ==========================================================
+``vdi.gds``                    the layout, with filler cells, as sign-off reads it
+``vdi.odb``                    the final OpenROAD database
+``vdi.lef``                    abstract: outline, pins, obstructions on every used layer
+``vdi.v``                      final netlist, with scan chains and clock trees
+``vdi_power.v``                the same netlist with supply connections
+``vdi.sdc``                    constraints of mode ``func``, scan controls held at 0
+``vdi_scan.sdc``               constraints of mode ``shift``, scan controls held at 1
+``vdi.spef``                   parasitics, extracted with the platform's rule set
+``vdi_slow.lib``,              timing models at the slow, typical and fast corners, mode
+``vdi_typ.lib``,               ``func``, with propagated clocks and the extracted
+``vdi_fast.lib``               parasitics, each written in a session of its own
+``timing_MODE_CORNER.rpt``     setup and hold by clock, the worst paths, and the slew
+                               and capacitance checks, for both modes at slow and fast
+``vdi.pins``, ``vdi_pins.txt`` the pin order file of the flow, and every port with its
+                               edge, layer and place read back from the database
+============================== ==========================================================
 
 The SDC files are written out by the timer as plain SDC, with the port
 delays referred to the register clock pins that define the mean arrival.
 The timing models leave out the SDC's input driving cell, so that the chip's
-own drivers are counted once, and they include the 5% derates. The kit's
-extraction rules are nominal only, so the SPEF holds nominal parasitics.
-The production stepping takes the ECO revision's views, the engineering run
-the base's.
+own drivers are counted once, and they include the 5% derates. They carry
+no maximum transition of their own: the ECO revision's 0.75 ns is in its
+SDC. The platform ships one extraction rule set, so the SPEF is at nominal
+RC only. Sign-off times the slow corner at 1.12 times and the fast corner at
+0.88 times its capacitance. The production stepping takes the ECO
+revision's views, the engineering run the base's.
 
-The block is not signed off yet. The README gives its state.
+The block is not signed off. The README gives its state.
+
+Metal fill and density
+----------------------
+
+Every free site of the block's rows holds a filler cell (``sg13g2_fill_1``
+or ``sg13g2_fill_2``, no decap cells), but the block has no metal fill on
+any layer, and the kit's density rules have not been run on it. The chip's
+fill step must cover the block's area from Metal1 to TopMetal1, and the
+density rules must be run on the chip with the block in place.
 
 Power
 -----
@@ -118,6 +136,25 @@ Clocks and resets
 - In the chip's functional mode ``scan_en`` and ``scan_mode`` must be held
   at 0.
 
+The chip's clock owner needs these figures of the base layout (R22), read
+at the slow corner with the extracted parasitics. The ECO revision keeps the
+same trees.
+
+============================================== ===============================
+Figure                                         Value
+============================================== ===============================
+``clk_core`` insertion delay to its registers  1.850 to 2.449 ns, mean 2.096 ns
+``clk_cmd`` insertion delay to its registers   0.966 to 0.981 ns, mean 0.973 ns
+SRAM clock pins (``A_CLK``, ``B_CLK``)         1.563 to 1.740 ns
+SRAM clock lead over the read data registers   0.35 to 0.51 ns, held to 0.2 to 1.3 ns
+worst clock pin slew, slow and fast corners    0.225 and 0.132 ns
+============================================== ===============================
+
+The port budgets count from the mean register arrival, so a chip that
+balances its clock to the block must aim at the mean, not at the clock pin.
+The SRAM clock pins are taken early on purpose, as useful skew for the read
+data, and must not be balanced against the registers.
+
 Pixel input
 -----------
 
@@ -176,11 +213,21 @@ from their pins and the SRAM enables are held off. The SRAMs are not scanned
 and their BIST ports are tied off inside the block, so the chip has no test
 access to them.
 
-The chains are stitched after placement, in the order of the flops' places.
-The RTL and the synthesized netlist tie every ``scan_out`` low, so the chains
-and their order must be taken from the final netlist. At ``NUM_MASKS`` 4 the
-placement run stitched 7,177 flops: 582 or 583 on each ``clk_core`` chain and
-190 on the ``clk_cmd`` chain. No chain ends on a synchronizer's first stage.
+Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``, both on the
+west edge. The chains are stitched after placement, in the order of the
+flops' places, so the RTL and the synthesized netlist tie every
+``scan_out`` low, and the chains and their order must be taken from the
+final netlist. The final layouts hold 7,378 scan flops:
+
+========== ============ ======================
+Chains     Clock        Flops on each chain
+========== ============ ======================
+0 to 11    ``clk_core`` 599
+12         ``clk_cmd``  190
+========== ============ ======================
+
+No chain ends on a synchronizer's first stage. A shift simulation of the
+final netlist through every chain passes on both revisions.
 
 Timing at the ports
 -------------------
@@ -205,3 +252,29 @@ every port, mode ``shift``                      its clock    40% of the period (
 The reset inputs have no budget outside the block. Inside it, every path
 from a reset pin is bounded to 8 ns. The derivation of these figures is
 given in *VDI block specification*, section Clocking and timing budgets.
+
+Engineering run and production stepping
+---------------------------------------
+
+The engineering run takes the base layout and the production stepping the
+ECO revision ``vdi_eco``. Both have the same RTL, pins, outline, SRAM
+places, power grid and clock trees, and their views are interchangeable at
+the chip's level.
+
+====================== ============================ ============================
+Item                   Base                         ECO revision
+====================== ============================ ============================
+hold uncertainty       40 ps                        60 ps
+maximum transition     1.0 ns                       0.75 ns
+cells changed          none                         18 buffers and one antenna
+                                                    diode added, 35 cells resized
+                                                    (0.10% of the cells)
+nets routed again      none                         388, the clock trunk included
+worst setup, func      +0.240 ns                    +0.256 ns
+worst hold, func, fast +0.048 ns                    +0.028 ns
+====================== ============================ ============================
+
+The ECO's cells and nets are found by comparing the two final netlists.
+Its front-end layers differ from the base's only inside the kit's standard
+cells that it placed or resized, as the front-end comparison of R22 and
+R23 shows.

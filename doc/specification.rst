@@ -427,7 +427,7 @@ average. The signals that run along the strip (the frame's center, the sweep
 commands and the long legs of the adder tree) are registered on the way, as
 *Beam center and host writes* and *Passes* describe.
 
-We also tried fences for global placement (trial R21): each lane along its
+We also tried fences for global placement in a trial run: each lane along its
 bank's pin edge, the combine unit by the result SRAM, the output stream and
 register file by the output pins, and the command path by the command pins.
 They brought every unit's registers to within about 90 um of its pins on
