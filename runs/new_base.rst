@@ -35,9 +35,11 @@ The strict check then passes on the base::
 The whole sign-off run of R22 ends SIGNOFF OPEN with 29 checks passed and
 mutants the only miss. Its worst setup path is now the mask sum adder
 (``masks.member_sum[1]`` to ``masks.g_sum[1].low[27]``, ``runs/r22_setup_slow.txt``).
-The flow reads +0.558 ns on that path without derates, and the 5% derate on
-its 7.4 ns of data path takes about 0.37 ns of that, so sign-off reads
-+0.240 ns. R13's routing put this path at more than +0.345 ns. The worst hold
+The flow's own timing, with the same derates on the flow's nominal
+extraction, reads +0.558 ns on that path. Sign-off times the slow corner at
+1.12 times the extracted capacitance, and this path is mostly wire: its data
+path grows from 7.10 to 7.41 ns and its launch clock by 0.10 ns, so sign-off
+reads +0.240 ns. R13's routing put this path at more than +0.345 ns. The worst hold
 paths end at the result SRAM's ``B_DIN`` pins at both corners
 (``runs/r22_hold_fast.txt``, ``runs/r22_hold_slow.txt``).
 

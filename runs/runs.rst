@@ -45,6 +45,10 @@ R22   global route             eedebad  4            +0.098     0          +0.06
 R22   repaired route (flow)    eedebad  4            +0.452     0          +0.050     0        0     0.919        *New base layout and its ECO*
 R22   sign-off, whole          eedebad  4            +0.240     0          +0.048     0        0     0.919        *New base layout and its ECO*
 R23   ECO, sign-off, whole     eedebad  4            +0.256     0          +0.028     0        0     0.919        *New base layout and its ECO*
+R24   clean rebuild, sign-off  6117da6  4            +0.240     0          +0.048     0        0     0.919        *Release 1.0*
+R24e  ECO, clean rebuild       6117da6  4            +0.256     0          +0.028     0        0     0.919        *Release 1.0*
+R25   release run, base        6117da6  4            +0.240     0          +0.048     0        0     0.919        *Release 1.0*
+R25e  release run, ECO         6117da6  4            +0.256     0          +0.028     0        0     0.919        *Release 1.0*
 ===== ======================== ======== ============ ========== ========== ========== ======== ===== ============ ===========================
 
 Hold in R03 and R05 is the worst at slow with ideal clocks, all at SRAM
@@ -98,4 +102,11 @@ tree rows are those of R13). R23 is the ECO revision on R22. R22 and R23 are
 whole sign-off runs with ``--record``; both end SIGNOFF OPEN, mutants alone
 open. R22x, a run of the kit's extra DRC rules on R22 alone, is given in
 *New base layout and its ECO*.
+
+R25 and R25e are the ``--release`` runs on the release commit 6117da6, on
+the databases of R22 and R23: SIGNOFF FAIL, 30 passed, mutants failed,
+since a release run fails on an open item. R24 and R24e are ``make
+signoff`` on a clean clone of 6117da6, which rebuilt both layouts (their
+DEF and netlists are byte for byte those of R22 and R23) and ran both whole
+sign-offs and every own check.
 

@@ -16,9 +16,14 @@ OpenROAD-flow-scripts with our own Tcl hooks.
 
 The design is **not signed off**. Both sign-off configurations end with
 SIGNOFF OPEN, every check passed but one: mutants, 25 of 30 caught against
-26, an open row in `signoff/pending` whose reason starts with 'tool:'. The
-release commit and its `--release` verdicts are recorded in
-*Release 1.0* (`runs/release.rst`).
+26, an open row in `signoff/pending` whose reason starts with 'tool:'.
+Release 1.0 is commit 6117da6. Its `--release` runs end with SIGNOFF FAIL,
+30 checks passed and mutants failed, since a release run fails on any open
+item. `make signoff` on a clean clone of it (R24) rebuilt both layouts
+byte for byte in their DEF and netlist, ended both whole sign-offs with
+SIGNOFF OPEN (mutants alone open) and passed every own check script, and
+exited 0 after 114 minutes. *Release 1.0*
+(`runs/release.rst`) records these runs and the hand-off views.
 
 The base layout (engineering run) is R22, built by the flow of commit
 eedebad from the RTL frozen at commit c0fdb0c. The ECO revision `vdi_eco`
@@ -107,8 +112,9 @@ Open:
 
 - mutants: 25 of 30 caught in the main draw against 26 (`signoff/pending`);
 - the kit's extra DRC rules are left out of both configurations, as at a
-  release of a block over 10,000 cells. Their run on R22 (R22x) is given in
-  *New base layout and its ECO*; on the ECO layout they have never ended;
+  release of a block over 10,000 cells. On R22 the extra decks 0, 1, 2, 3
+  and 5 found no marker, but the latch-up deck (5.3 hours on R13) had not
+  ended when the release landed, and it has never ended on an ECO layout;
 - the kit's density rules have not been run: the block has filler cells
   and no metal fill, which the chip's fill step must add;
 - the IR feed points are assumed until the chip's TopMetal2 grid is fixed,
