@@ -1,12 +1,19 @@
 source /opt/signoff/sdc.tcl
 
+# GRADE
+# The 120 MHz design's figures. The 135 MHz grade's constraints set these
+# variables first and then source this file.
+foreach {name value} {vdi_hold_uncertainty 0.04 vdi_max_transition 1.0 vdi_crossing_bound 8.0} {
+    if {![info exists ::$name]} { set ::$name $value }
+}
+
 # CLOCKS
 create_clock -name clk_core -period 20.0 [get_ports clk_core]
 create_clock -name clk_cmd -period 20.0 [get_ports clk_cmd]
 
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.75 [get_clocks clk_cmd]
-set_clock_uncertainty -hold 0.04 [all_clocks]
+set_clock_uncertainty -hold $::vdi_hold_uncertainty [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -20,7 +27,7 @@ set_case_analysis 1 [get_ports {scan_en scan_mode}]
 # DRIVERS, LOADS AND LIMITS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
-set_max_transition 1.0 [current_design]
+set_max_transition $::vdi_max_transition [current_design]
 
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -52,8 +59,8 @@ set_output_delay {*}$command_outside -min 0.0 $command_outputs
 # CLOCK CROSSINGS
 # The tester runs both clocks at one frequency but with no stated phase, so
 # the functional paths between them keep the bound of mode func.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cmd]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_cmd] -to [get_clocks clk_core]
+set_max_delay $::vdi_crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cmd]
+set_max_delay $::vdi_crossing_bound -ignore_clock_latency -from [get_clocks clk_cmd] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cmd]
 set_false_path -hold -from [get_clocks clk_cmd] -to [get_clocks clk_core]
 
@@ -63,7 +70,7 @@ set_false_path -hold -from [get_clocks clk_cmd] -to [get_clocks clk_core]
 set reset_ports [get_ports {rst_core_n rst_cmd_n}]
 set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0.0 -clock clk_cmd [get_ports rst_cmd_n]
-set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
+set_max_delay $::vdi_crossing_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # The command reset also reaches cmd_ready through the reset bypass.

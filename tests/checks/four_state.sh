@@ -27,6 +27,10 @@ mapfile -t rtl < <(python3 -c 'import json, sys; print(*json.load(open(sys.argv[
 mapfile -t macros < <(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1])).get("macros", []), sep="\n")' "$design") \
     || fail "cannot read the macros of $design"
 [ ${#rtl[@]} -gt 0 ] && [ -n "${rtl[0]}" ] || fail "$design lists no RTL files"
+mapfile -t defines < <(python3 -c 'import json, sys
+for name, value in (json.load(open(sys.argv[1])).get("defines") or {}).items():
+    print(f"-D{name}={value}")' "$design") \
+    || fail "cannot read the defines of $design"
 
 sources=("$here/four_state_tb.sv" "$here/sg13g2_slgcp_1.v")
 for file in "${rtl[@]}"; do
@@ -52,7 +56,7 @@ mkdir -p "$out"
 compiled=""
 for generation in -g2012 -g2009; do
     log=$out/iverilog${generation}.log
-    if iverilog "$generation" -DFUNCTIONAL -s four_state_tb -o "$out/four_state.vvp" "${sources[@]}" >"$log" 2>&1; then
+    if iverilog "$generation" -DFUNCTIONAL "${defines[@]}" -s four_state_tb -o "$out/four_state.vvp" "${sources[@]}" >"$log" 2>&1; then
         compiled=$generation
         break
     fi
@@ -60,7 +64,7 @@ for generation in -g2012 -g2009; do
     grep -v 'cannot be synthesized' "$log" | head -20 | sed 's/^/  /'
 done
 [ -n "$compiled" ] || fail "Icarus cannot compile the RTL with -g2012 or -g2009"
-echo "compiled with iverilog $compiled"
+echo "compiled with iverilog $compiled${defines[*]:+ ${defines[*]}}"
 grep -i 'sorry' "$log" | sed 's/^/iverilog: /'
 
 # SIMULATE
