@@ -29,7 +29,15 @@ foreach inst [$floorplan_block getInsts] {
 }
 set floorplan_core [$floorplan_block getCoreArea]
 set utilization [expr {100.0 * $placed_area / ([$floorplan_core dx] * double([$floorplan_core dy]))}]
-if {abs($utilization - $::env(FLOORPLAN_UTILIZATION)) > 1.0} {
+if {[info exists ::env(DIE_OUTLINE)] && $::env(DIE_OUTLINE) ne ""} {
+    # A kept outline fixes the die, and the utilization follows the cells.
+    set die [$floorplan_block getDieArea]
+    lassign $::env(DIE_OUTLINE) die_width die_height
+    if {abs([microns [$die dx]] - $die_width) > 0.005 || abs([microns [$die dy]] - $die_height) > 0.005} {
+        fail [format "die is %.2f x %.2f um, kept outline %s x %s" [microns [$die dx]] [microns [$die dy]] \
+            $die_width $die_height]
+    }
+} elseif {abs($utilization - $::env(FLOORPLAN_UTILIZATION)) > 1.0} {
     fail [format "utilization at floorplan is %.2f%%, planned %s%% +-1" $utilization \
         $::env(FLOORPLAN_UTILIZATION)]
 }

@@ -5,6 +5,13 @@ export PLATFORM        = ihp-sg13g2
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_DIR    := $(PROJECT_DIR)/flow
 
+# Flow variants whose names begin with g135 build the 135 MHz grade: the
+# same RTL with VDI_GRADE_MHZ defined, the grade's constraints, ABC's speed
+# script, the 120 MHz outline and a longer SRAM clock lead.
+GRADE_135 := $(filter g135%,$(FLOW_VARIANT))
+GRADE_DIR := $(PROJECT_DIR)/grade135
+export VDI_FLOW_DIR = $(FLOW_DIR)
+
 SRAM       = RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -26,16 +33,31 @@ override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 # SYNTHESIS
 export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
     'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(PROJECT_DIR)/design.json))
-export SDC_FILE           = $(FLOW_DIR)/vdi.sdc
+# The constraints take the core period from a variable, which the platform
+# can't read, so the clock period for ABC is given here. The grade maps with
+# ABC's speed script: the area script leaves ripple carries in the adders,
+# and neither script reads the period.
+ifneq ($(GRADE_135),)
+export VERILOG_DEFINES        = -D VDI_GRADE_MHZ=135
+export SDC_FILE               = $(GRADE_DIR)/vdi_135.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7407
+export ABC_AREA               = 0
+else
+export SDC_FILE               = $(FLOW_DIR)/vdi.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export ABC_AREA               = 1
+endif
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
 export FLOORPLAN_UTILIZATION = 52
 export FLOORPLAN_ASPECT      = 7
 export CORE_MARGIN           = 10
+ifneq ($(GRADE_135),)
+export DIE_OUTLINE           = 5385.12 790.02
+endif
 export SRAM_HALO             = 10
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS           = $(FLOW_DIR)/tracks.tcl
@@ -68,7 +90,15 @@ export MAX_ROUTING_LAYER = Metal5
 # leaves. CTS_ARGS replaces the separate CTS settings, so it repeats them.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+ifneq ($(GRADE_135),)
+export CLOCK_SDC              = $(GRADE_DIR)/vdi_135.sdc
+export SRAM_CLOCK_LEAD        = 1.0
+export SRAM_TAP_REACH         = 2600
+else
 export CLOCK_SDC              = $(FLOW_DIR)/vdi.sdc
+export SRAM_CLOCK_LEAD        = 0.5
+export SRAM_TAP_REACH         = 1600
+endif
 export CTS_BUF_DISTANCE       = 400
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 100
@@ -80,7 +110,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.06
 export SIGNOFF_SETUP_MARGIN   = 0.2
 export SRAM_CLOCK_BUFFER      = sg13g2_buf_8
-export SRAM_CLOCK_LEAD        = 0.5
 
 # GLOBAL ROUTE
 # Repair after global routing leaves out rebuffering, which strings chains
@@ -103,6 +132,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
 
 # CHECKS
-export FLOW_SDC      ?= $(FLOW_DIR)/vdi.sdc
+export FLOW_SDC      ?= $(if $(GRADE_135),$(GRADE_DIR)/vdi_135.sdc,$(FLOW_DIR)/vdi.sdc)
 export PLACED_DB     ?= $(RESULTS_DIR)/3_place.odb
 export FLOORPLAN_DB  ?= $(RESULTS_DIR)/2_1_floorplan.odb

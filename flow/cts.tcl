@@ -78,8 +78,12 @@ utl::info FLW 162 "[llength $::taps] taps on the ungated clk_core tree."
 # closest to the leaves of the SRAM's data registers less SRAM_CLOCK_LEAD.
 # Loads on a tap stay within the fanout limit of 8.
 # The lanes at both ends of the strip have no tree net early enough within
-# 800 um, so a tap up to 1,600 um away is allowed there, with a repeater
-# half way that adds about 0.15 ns.
+# 800 um, so a tap up to SRAM_TAP_REACH um away is allowed there, with a
+# repeater every 800 um that adds about 0.15 ns.
+proc repeaters_for {distance} {
+    return [expr {max(0, int(ceil($distance / 800.0)) - 1)}]
+}
+
 proc choose_tap {x y target buffer_delay} {
     set best {}
     set best_cost 1e9
@@ -87,8 +91,8 @@ proc choose_tap {x y target buffer_delay} {
         lassign $tap net arrival tap_x tap_y
         if {[llength [$net getITerms]] >= 8} continue
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
-        if {$distance > 1600} continue
-        set repeater [expr {$distance > 800 ? 0.15 : 0.0}]
+        if {$distance > $::env(SRAM_TAP_REACH)} continue
+        set repeater [expr {0.15 * [repeaters_for $distance]}]
         set cost [expr {abs($arrival + 0.0002 * $distance + $repeater + $buffer_delay - $target) + 0.00005 * $distance}]
         if {$cost < $best_cost} {
             set best [list $net $tap_x $tap_y $distance]
@@ -98,30 +102,37 @@ proc choose_tap {x y target buffer_delay} {
     return $best
 }
 
+# Repeaters stand evenly on the line from the tap to the buffer, the first
+# named NAME_repeater and the next NAME_repeater_2 and so on.
 proc connect_tap {buffer x y tap} {
     set block [ord::get_db_block]
     lassign $tap net tap_x tap_y distance
     set name [$buffer getName]
-    set repeater [$block findInst ${name}_repeater]
-    if {$repeater ne "NULL"} {
+    foreach suffix {"" _2 _3 _4} {
+        set repeater [$block findInst ${name}_repeater$suffix]
+        if {$repeater eq "NULL"} continue
         set repeater_net [[$repeater findITerm X] getNet]
         odb::dbInst_destroy $repeater
         odb::dbNet_destroy $repeater_net
     }
     set input [$buffer findITerm A]
     $input disconnect
-    if {$distance <= 800} {
-        $input connect $net
-        return
+
+    set count [repeaters_for $distance]
+    set feed $net
+    for {set index 1} {$index <= $count} {incr index} {
+        set suffix [expr {$index == 1 ? "" : "_$index"}]
+        set repeater [odb::dbInst_create $block [$buffer getMaster] ${name}_repeater$suffix]
+        $repeater setLocation [expr {$tap_x + $index * ($x - $tap_x) / ($count + 1)}] \
+            [expr {$tap_y + $index * ($y - $tap_y) / ($count + 1)}]
+        $repeater setPlacementStatus PLACED
+        set repeater_net [odb::dbNet_create $block ${name}_feed$suffix]
+        $repeater_net setSigType CLOCK
+        [$repeater findITerm A] connect $feed
+        [$repeater findITerm X] connect $repeater_net
+        set feed $repeater_net
     }
-    set repeater [odb::dbInst_create $block [$buffer getMaster] ${name}_repeater]
-    $repeater setLocation [expr {($tap_x + $x) / 2}] [expr {($tap_y + $y) / 2}]
-    $repeater setPlacementStatus PLACED
-    set repeater_net [odb::dbNet_create $block ${name}_feed]
-    $repeater_net setSigType CLOCK
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm X] connect $repeater_net
-    $input connect $repeater_net
+    $input connect $feed
 }
 
 # Clock pin arrivals of the registers that capture A_DOUT, through

@@ -42,14 +42,22 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(FLOORPLAN_UTILIZATION)}]
-set core_height [expr {sqrt($core_area / $::env(FLOORPLAN_ASPECT))}]
-set core_width [expr {$core_area / $core_height}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-
+# A grade that keeps an earlier outline gives its die as DIE_OUTLINE
+# (width and height in um), and the core is the die less the margins.
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+if {[info exists ::env(DIE_OUTLINE)] && $::env(DIE_OUTLINE) ne ""} {
+    lassign $::env(DIE_OUTLINE) die_width die_height
+    set core_width [expr {$die_width - 2 * $margin_x}]
+    set core_height [expr {$die_height - 2 * $margin_y}]
+} else {
+    set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(FLOORPLAN_UTILIZATION)}]
+    set core_height [expr {sqrt($core_area / $::env(FLOORPLAN_ASPECT))}]
+    set core_width [expr {$core_area / $core_height}]
+    set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+    set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+}
+
 set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin_x + $core_width}] [expr {2 * $margin_y + $core_height}]]
 

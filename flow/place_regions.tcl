@@ -20,7 +20,7 @@ set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
 # UNITS BY HIERARCHY
 # Registers keep their hierarchical names after flat synthesis.
 set ::unit_patterns {
-    {^g_lane\[(\d)\]\.(geometry|update)\.} lane
+    {^g_lane\[(\d)\]\.(geometry\.|update\.|copy_)} lane
     {^(combine|result_bank)\.}              result
     {^(stream|registers)\.}                 output
     {^commands\.}                           command

@@ -1,4 +1,7 @@
 // Annular virtual detector integrator with radial binning and beam tracking.
+// The build of the 135 MHz grade defines VDI_GRADE_MHZ as 135. Without it
+// this is the 120 MHz design of release 1.0, and its text elaborates as
+// before, so that its netlist stays unchanged.
 module vdi #(
   parameter int NUM_MASKS = 4
 ) (
@@ -218,6 +221,23 @@ module vdi #(
     logic [8:0]  pixel_bin;
     logic [11:0] pixel_count;
 
+`ifdef VDI_GRADE_MHZ
+    // FRAME CENTER COPY
+    // In the faster grade each lane loads its own second stage from the
+    // shared first one, with the same timing, so that no register drives
+    // lanes at both ends of the strip. Keep stops synthesis from merging the
+    // eight equal copies.
+    logic [9:0]  copy_center_x;
+    logic [9:0]  copy_center_y;
+    logic [3:0]  copy_ring_width;
+
+    (* keep *) always_ff @(posedge clk_core) begin
+      copy_center_x <= center_x_stage;
+      copy_center_y <= center_y_stage;
+      copy_ring_width <= ring_width_stage;
+    end
+`endif
+
     clock_gate lane_clock (
       .clk         (clk_core),
       .enable      (lane_enable),
@@ -233,9 +253,15 @@ module vdi #(
       .word_valid   (word_valid),
       .word_index   (word_index),
       .word_count   (word_count[12*lane +: 12]),
+`ifdef VDI_GRADE_MHZ
+      .center_x     (copy_center_x),
+      .center_y     (copy_center_y),
+      .ring_width   (copy_ring_width),
+`else
       .center_x     (lane_center_x),
       .center_y     (lane_center_y),
       .ring_width   (lane_ring_width),
+`endif
       .pixel_valid  (pixel_valid),
       .pixel_inside (pixel_inside),
       .pixel_bin    (pixel_bin),
