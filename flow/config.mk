@@ -124,10 +124,16 @@ export CAP_MARGIN            = 30
 
 # DETAILED ROUTE
 # The repair after routing covers sign-off's maximum RC at slow, about 11%
-# over the extraction that it reads. Fill holds no decap cells, which break
-# M1.b on this kit.
+# over the extraction that it reads. At 7.407 ns that cost the grade's
+# tracker adders 0.23 ns of setup, so the grade sizes for a setup margin as
+# well. Fill holds no decap cells, which break M1.b on this kit.
 export ROUTE_SLEW_MARGIN            = 30
 export ROUTE_CAP_MARGIN             = 20
+ifneq ($(GRADE_135),)
+export ROUTE_SETUP_MARGIN           = 0.25
+else
+export ROUTE_SETUP_MARGIN           = 0.0
+endif
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
 

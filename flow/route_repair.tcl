@@ -60,7 +60,7 @@ utl::info FLW 172 "$upsized small buffers on long nets upsized."
 
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap"
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence "sizeup,swap"
 
 # LEGALIZATION
 # Cells that the repair left as they were are locked, so that only new and
