@@ -77,6 +77,29 @@ module center_tracker (
 
   assign signed_sum = signed'({1'b0, member_sum});
 
+`ifdef VDI_GRADE_MHZ
+  // The faster grade signs each axis's addend a stage earlier, so that the
+  // half-plane selects no longer fan out into the adders.
+  logic signed [28:0] addend_x;
+  logic signed [28:0] addend_y;
+
+  always_ff @(posedge clk) begin
+    addend_x <= (quarter[1] == quarter[0]) ? signed'({1'b0, bin_sum}) : -signed'({1'b0, bin_sum});
+    addend_y <= !quarter[1] ? signed'({1'b0, bin_sum}) : -signed'({1'b0, bin_sum});
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      total <= 28'd0;
+      sum_x <= '0;
+      sum_y <= '0;
+    end else if (member) begin
+      total <= total + member_sum;
+      sum_x <= sum_x + addend_x;
+      sum_y <= sum_y + addend_y;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (pass_start) begin
       total <= 28'd0;
@@ -88,6 +111,7 @@ module center_tracker (
       sum_y <= upper_half ? sum_y + signed_sum : sum_y - signed_sum;
     end
   end
+`endif
 
   // STEP SEQUENCER
   // Each axis takes eight shift-and-add cycles for G * |sum|, then one
