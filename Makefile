@@ -12,8 +12,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 
-.PHONY: all synth floorplan place cts grt route final gds pictures eco handoff handoff-eco signoff flow check-flow \
-        check-floorplan early cases check-cases ci clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds pictures lane-distance eco grade grade-pictures handoff handoff-eco \
+        handoff-135 signoff flow check-flow check-floorplan early cases check-cases ci clean FORCE
 
 all: flow
 
@@ -32,11 +32,16 @@ $(SETTINGS)/%.mk: flow/config.mk | $(SETTINGS)
 # inputs are rewritten only when they differ.
 STAMPS = $(WORK)/stamps/$(VARIANT)
 
-INPUTS_synth     = design.json $(RTL_FILES) flow/vdi.sdc
+# The grade's constraints source flow/vdi.sdc, so it is an input of both.
+# The grade's own file is left out of the base's sums, since an edit there
+# would otherwise restart the released layouts.
+GRADE_SDC = $(if $(filter g135%,$(VARIANT)),grade135/vdi_135.sdc)
+
+INPUTS_synth     = design.json $(RTL_FILES) flow/vdi.sdc $(GRADE_SDC)
 INPUTS_floorplan = flow/floorplan.tcl flow/scan_replace.tcl flow/tracks.tcl flow/macros.tcl flow/pdn.tcl
 INPUTS_place     = flow/vdi.pins flow/pins.tcl flow/place_regions.tcl flow/scan_chains.tcl \
                    flow/release_regions.tcl flow/place.tcl flow/detail_place.tcl
-INPUTS_cts       = flow/vdi.sdc flow/cts_prepare.tcl flow/cts.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl
+INPUTS_cts       = flow/vdi.sdc $(GRADE_SDC) flow/cts_prepare.tcl flow/cts.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl
 INPUTS_grt       = flow/global_route.tcl flow/sram_diodes.tcl flow/antennas.tcl flow/clock_report.tcl
 INPUTS_route     = flow/extract.tcl flow/route_repair.tcl
 
@@ -131,6 +136,12 @@ $(PICTURES)/diodes.png: $(RESULTS)/6_final.odb flow/picture.py
 
 $(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds
 
+# REGISTER DISTANCES
+# Each lane's registers from its bank's pin edge, and the combine unit's
+# from the result SRAM's, on the final database of VARIANT.
+lane-distance: $(RESULTS)/6_final.odb
+	flow/lane_distance.tcl $<
+
 # ECO
 # The production stepping's revision, a script on the final base database.
 # Its results stand beside the base's as flow variant eco.
@@ -153,6 +164,19 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(STAMPS)/eco.sum
 	$(ORFS_ECO) do-6_report do-gds
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
+
+# 135 MHZ GRADE
+# The same flow as flow variant g135, or another variant whose name begins
+# with g135 (GRADE=g135free), in a make of its own.
+GRADE          ?= g135
+GRADE_RESULTS   = $(WORK)/results/ihp-sg13g2/vdi/$(GRADE)
+GRADE_PICTURES  = $(WORK)/pictures/$(GRADE)
+
+grade:
+	$(SUBMAKE) gds VARIANT=$(GRADE)
+
+grade-pictures:
+	$(SUBMAKE) $(GRADE_PICTURES)/final.png $(GRADE_PICTURES)/lanes.png VARIANT=$(GRADE)
 
 # HAND-OFF VIEWS
 # Layout, database, abstract, netlists, plain constraints for both modes,
@@ -188,30 +212,39 @@ handoff: $(RESULTS)/6_final.gds
 handoff-eco: $(ECO_RESULTS)/6_final.gds
 	$(call handoff_views,$(ECO_RESULTS),$(HANDOFF)/eco,eco/vdi_eco.sdc,eco/vdi_eco_scan.sdc,eco)
 
+handoff-135: grade
+	$(call handoff_views,$(GRADE_RESULTS),$(HANDOFF)/$(GRADE),grade135/vdi_135.sdc,grade135/vdi_135_scan.sdc,$(GRADE))
+
 # SIGN-OFF
 SIGNOFF_OUT  ?= $(WORK)/signoff_full
 SIGNOFF_ARGS ?=
 
-ECO_SIGNOFF_OUT ?= $(WORK)/signoff_eco
+ECO_SIGNOFF_OUT   ?= $(WORK)/signoff_eco
+GRADE_SIGNOFF_OUT ?= $(WORK)/signoff_135
 
-# Both runs take hours, mostly in the kit's DRC decks, so they run side by
-# side with their output in their own logs, and each log is printed when
+# The three runs take hours, mostly in the kit's DRC decks, so they run side
+# by side with their output in their own logs, and each log is printed when
 # its run ends. Make runs a recipe line that names $(MAKE) even under -n,
 # so these lines call it by another name and a dry run starts nothing.
 SUBMAKE = $(MAKE)
-signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds grade
 	status=0; \
 	mkdir -p $(WORK); \
 	signoff run signoff/vdi.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
 	    > $(WORK)/signoff_base.log 2>&1 & base=$$!; \
 	signoff run signoff/vdi_eco.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
 	    > $(WORK)/signoff_eco.log 2>&1 & eco=$$!; \
+	signoff run signoff/vdi_135.toml -D variant=$(GRADE) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF_OUT) \
+	    > $(WORK)/signoff_135.log 2>&1 & grade=$$!; \
 	$(SUBMAKE) own-checks CHECK_DB=$(RESULTS)/6_final.odb CHECK_PARASITICS=$(RESULTS)/6_final.spef || status=1; \
 	$(SUBMAKE) eco-checks || status=1; \
+	$(SUBMAKE) grade-checks || status=1; \
 	wait $$base || status=1; \
 	cat $(WORK)/signoff_base.log; \
 	wait $$eco || status=1; \
 	cat $(WORK)/signoff_eco.log; \
+	wait $$grade || status=1; \
+	cat $(WORK)/signoff_135.log; \
 	exit $$status
 
 # CHECKS
@@ -238,34 +271,43 @@ check-cases:
 # LANDING CHECKS
 ci:
 	signoff run signoff/vdi.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run signoff/vdi_135.toml --only lock,design,bench --out build/signoff/ci_135
 	$(MAKE) check-cases
 	bash tests/run_units.sh
 	$(MAKE) check-four-state
+	$(MAKE) check-grade-four-state
 	python3 tests/checks/product_bit.py 5
 	$(MAKE) flow
 	$(MAKE) check-floorplan-targets
 	$(MAKE) early
+	$(MAKE) synth VARIANT=$(GRADE)
+	signoff run signoff/vdi_135.toml --early $(GRADE_RESULTS)/1_2_yosys.v --out $(WORK)/early_135
 
 clean:
 	rm -rf $(WORK)
 
 # OWN CHECKS
 # On the final database: make clock-checks CHECK_DB=$(RESULTS)/6_final.odb CHECK_PARASITICS=$(RESULTS)/6_final.spef
-CHECKS           = build/checks
-CHECK_DB         ?= $(RESULTS)/4_cts.odb
-CHECK_PARASITICS ?= placement
-CHECK_SDC        ?= flow/vdi.sdc
-CHECK_SCAN_SDC   ?= flow/vdi_scan.sdc
+CHECKS            = build/checks
+CHECK_DB          ?= $(RESULTS)/4_cts.odb
+CHECK_PARASITICS  ?= placement
+CHECK_SDC         ?= flow/vdi.sdc
+CHECK_SCAN_SDC    ?= flow/vdi_scan.sdc
+
+# Left empty, the scripts keep their own utilization target, insertion delay
+# limit and SRAM clock lead window.
+CHECK_UTILIZATION ?=
+CHECK_INSERTION   ?=
 
 .PHONY: check-four-state check-floorplan-targets check-clock-slew check-insertion-delay \
         check-sram-hold check-topmetal2 check-strict-antenna check-scan-shift clock-checks own-checks \
-        check-eco-figures check-eco-front-end eco-checks
+        check-eco-figures check-eco-front-end eco-checks check-grade-four-state grade-checks
 
 check-four-state:
 	bash tests/checks/four_state.sh design.json $(CHECKS)/four_state
 
 check-floorplan-targets: $(RESULTS)/2_floorplan.odb
-	tests/checks/floorplan_targets.tcl $(RESULTS)/2_1_floorplan.odb
+	tests/checks/floorplan_targets.tcl $(RESULTS)/2_1_floorplan.odb $(CHECK_UTILIZATION)
 
 check-clock-slew: $(CHECK_DB)
 	status=0; \
@@ -276,7 +318,7 @@ check-clock-slew: $(CHECK_DB)
 	exit $$status
 
 check-insertion-delay: $(CHECK_DB)
-	tests/checks/insertion_delay.tcl $< slow func $(CHECK_SDC) $(CHECK_PARASITICS)
+	tests/checks/insertion_delay.tcl $< slow func $(CHECK_SDC) $(CHECK_PARASITICS) $(CHECK_INSERTION)
 
 check-sram-hold: $(CHECK_DB)
 	status=0; for corner in fast slow; do \
@@ -315,4 +357,29 @@ eco-checks: $(ECO_RESULTS)/6_final.odb
 	$(SUBMAKE) check-eco-front-end || status=1; \
 	bash tests/checks/scan_shift.sh $(ECO_RESULTS)/6_final.odb $(CHECKS)/scan_shift_eco || status=1; \
 	tests/checks/strict_antenna.sh $(ECO_RESULTS)/6_final.gds vdi $(CHECKS)/strict_antenna_eco || status=1; \
+	exit $$status
+
+# 135 MHZ GRADE CHECKS
+# The base's checks on the grade's layout with its own constraints. The die
+# is kept from the 120 MHz layout, so the utilization at the floorplan
+# follows the grade's synthesis, and GRADE_UTILIZATION holds it to within 1%.
+GRADE_UTILIZATION ?= 52
+GRADE_DELAY_MAX   ?= 2.5
+GRADE_LEAD_MIN    ?= 0.4
+GRADE_LEAD_MAX    ?= 2.0
+
+check-grade-four-state:
+	bash tests/checks/four_state.sh design_135.json $(CHECKS)/four_state_135
+
+grade-checks: grade
+	status=0; \
+	$(SUBMAKE) check-grade-four-state || status=1; \
+	$(SUBMAKE) check-floorplan-targets VARIANT=$(GRADE) CHECK_UTILIZATION=$(GRADE_UTILIZATION) || status=1; \
+	$(SUBMAKE) clock-checks VARIANT=$(GRADE) CHECK_DB=$(GRADE_RESULTS)/6_final.odb \
+	    CHECK_PARASITICS=$(GRADE_RESULTS)/6_final.spef CHECK_SDC=grade135/vdi_135.sdc \
+	    CHECK_SCAN_SDC=grade135/vdi_135_scan.sdc \
+	    CHECK_INSERTION="$(GRADE_DELAY_MAX) $(GRADE_LEAD_MIN) $(GRADE_LEAD_MAX)" || status=1; \
+	$(SUBMAKE) check-topmetal2 VARIANT=$(GRADE) || status=1; \
+	bash tests/checks/scan_shift.sh $(GRADE_RESULTS)/6_final.odb $(CHECKS)/scan_shift_135 || status=1; \
+	tests/checks/strict_antenna.sh $(GRADE_RESULTS)/6_final.gds vdi $(CHECKS)/strict_antenna_135 || status=1; \
 	exit $$status
