@@ -362,8 +362,9 @@ eco-checks: $(ECO_RESULTS)/6_final.odb
 # 135 MHZ GRADE CHECKS
 # The base's checks on the grade's layout with its own constraints. The die
 # is kept from the 120 MHz layout, so the utilization at the floorplan
-# follows the grade's synthesis, and GRADE_UTILIZATION holds it to within 1%.
-GRADE_UTILIZATION ?= 52
+# follows the grade's synthesis and is held below GRADE_UTILIZATION.
+GRADE_UTILIZATION ?= 54
+GRADE_DIE         ?= 5385.12x790.02
 GRADE_DELAY_MAX   ?= 2.5
 GRADE_LEAD_MIN    ?= 0.4
 GRADE_LEAD_MAX    ?= 2.0
@@ -374,7 +375,8 @@ check-grade-four-state:
 grade-checks: grade
 	status=0; \
 	$(SUBMAKE) check-grade-four-state || status=1; \
-	$(SUBMAKE) check-floorplan-targets VARIANT=$(GRADE) CHECK_UTILIZATION=$(GRADE_UTILIZATION) || status=1; \
+	$(SUBMAKE) check-floorplan-targets VARIANT=$(GRADE) CHECK_UTILIZATION="$(GRADE_UTILIZATION) $(GRADE_DIE)" \
+	    || status=1; \
 	$(SUBMAKE) clock-checks VARIANT=$(GRADE) CHECK_DB=$(GRADE_RESULTS)/6_final.odb \
 	    CHECK_PARASITICS=$(GRADE_RESULTS)/6_final.spef CHECK_SDC=grade135/vdi_135.sdc \
 	    CHECK_SCAN_SDC=grade135/vdi_135_scan.sdc \

@@ -159,3 +159,133 @@ drop estimate, the forwarding loop, the 700-cycle budget, the count widths,
 the 8 ns crossing bound and the hold-buffer area were checked in the same
 review without a fault. The timing figures in R8, R9 and R14 are estimates
 from Liberty tables and the platform's wire RC, not flow results.
+
+135 MHz grade
+-------------
+
+The plan of the 135 MHz grade (*VDI block specification*, section 135 MHz
+grade) was reviewed before its implementation by working concrete cases
+through it. The figures come from the SRAM's Liberty tables, the grade's
+constraints and flow settings, and runs R13, R21, R22 and R26. Each row
+gives the fix as it was built, and the test or run that covers it on the
+grade's layout R28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 30 30 18
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1 lead at the strip ends
+     - serious
+     - Aimed at 0.5 ns, the tree of R13 gave lanes 0 and 7 only 0.20 and
+       0.24 ns, because within 1,600 um of their SRAMs no tree net lies
+       between the trunk (0.33 to 0.52 ns in R22) and the late branches.
+       The latest register leaf is at 2.449 ns against the 2.5 ns limit, so
+       the registers cannot be delayed instead. Aimed at 1.0 ns, lane 7
+       keeps a late tap at about 0.2 to 0.35 ns, under the 0.4 ns floor, and
+       its read capture fails. Lane 0 does the same or takes a trunk buffer
+       at about 1.7 ns of lead, which leaves its write stage 6.3 ns for the
+       7.27 ns path of R26.
+     - A tap may lie up to 2,600 um away in the grade, with a repeater
+       every 800 um, and the tree's report gives every SRAM's lead
+     - lead window check (0.4 to 2.0 ns) on R28, sign-off setup at every
+       read capture
+   * - G2 synthesis target ignored
+     - serious
+     - The grade keeps ``ABC_AREA`` at 1, so ABC runs the area script, and
+       Yosys writes the delay target only into its own default scripts. A
+       25-bit select and add maps to the same cells at 1,000, 5,000 and
+       8,333 ps. The mask sum adder (-0.37 ns), the tracker's adders
+       (-0.25 ns), the command decode (-0.15 ns) and the adder tree
+       (-0.13 ns) of R26 stay as they are. The 7.27 ns write path caps the
+       lead at 0.70 ns, so the write stage misses by 0.30 ns at the aimed
+       1.0 ns, and by about 0.55 ns with sign-off's maximum RC.
+     - The grade maps with ABC's speed script, measured on both
+       synthesized netlists before the layout
+     - R27 (synthesis), sign-off setup on R28
+   * - G3 lead window upper end
+     - moderate
+     - The window accepts 2.0 ns, which needs a write path of 5.97 ns. With
+       a 5.0 ns target in effect, ABC's 5.0 ns plus the clock to output and
+       wire that it does not see (the plan's 2.4 ns less the setup and
+       uncertainty that the ``B_DIN`` budget already holds) still gives about
+       6.8 ns, so the lead may reach only about 1.2 ns. The -0.81 ns setup of
+       ``B_DIN`` also holds only for edges near 0.1 ns and is -0.63 ns at
+       0.35 ns. A lane built at 1.5 ns passes the lead check and misses
+       ``B_DIN`` setup by 0.3 to 0.5 ns.
+     - The window stays at 2.0 ns, and the specification names the
+       sign-off setup check at each SRAM's ``B_DIN`` beside it
+     - sign-off setup at slow on R28, lead window check
+   * - G4 result capture fenced away
+     - moderate
+     - The 0.4 ns floor assumes every pin register at its read buffer. The
+       result SRAM's pin register (``stream.pin_data``) belongs to the output
+       fence, which in R21 ended 205 um below the result SRAM's pins and
+       left ``A_DOUT[0]`` and ``A_DOUT[31]`` another 90 um to the side. R26
+       already missed this capture by 0.17 ns, so the result SRAM needs
+       about 0.6 ns, and a built lead of 0.4 to 0.6 ns passes the check
+       while the capture fails.
+     - No fences in the grade (R27), so the pin register is placed
+       freely behind its read buffer
+     - sign-off setup at the result SRAM's read capture on R28
+   * - G5 placement gate with ideal clocks
+     - moderate
+     - Placed timing is read with ideal clocks, so no SRAM has its lead
+       yet. Every read capture then reads -0.26 ns with its read buffer and
+       no wire, and lanes 3 and 4 with the 0.47 ns of wire of R26 read
+       -0.73 ns, beyond the -0.37 ns gate, although the lead will fix them.
+       The 7.27 ns write path reads +0.70 ns at placement and -0.30 ns once
+       the 1.0 ns lead is built. The gate also reads the flow's RC, and
+       sign-off's maximum RC took 0.32 ns from the mask path of R22.
+     - The placement gate is read without the read captures, which the
+       tree's lead carries, and the grade repairs routed setup with a
+       0.25 ns margin for sign-off's maximum RC
+     - R28 placement, tree and global-route reports, sign-off setup
+   * - G6 word index broadcast
+     - serious
+     - ``pixels.word_index`` is one register and feeds the offset
+       subtractors of all eight lanes (bits 4:0 at bit 5 of ``offset_x``,
+       bits 12:5 at bit 2 of ``offset_y``), which end on the same
+       ``s1_abs_x`` and ``s1_abs_y`` flops as the center. The copies take
+       away only the center and ring width. In R21 the center path to
+       ``g_lane[7].geometry.s1_abs_x[4]`` read -0.91 ns at placement and the
+       design +0.015 ns at global route, at 120 MHz. With the fences the
+       word index path to lanes 0 and 7 is only a few carry stages shorter,
+       about -0.6 ns at 7.407 ns.
+     - Not taken: without fences these paths stayed off the failing
+       lists at placement, after the tree and at global route
+     - sign-off setup on R28
+   * - G7 pair adders in the result fence
+     - moderate
+     - The pair adders and their registers belong to the combine unit, so
+       the fence holds them by the result SRAM rather than beside their
+       banks. The leg from ``bin_sum`` then runs at least 1.65 mm from lanes
+       0 and 7 (1.07 mm from lanes 1 and 6) and meets the 26-bit pair add in
+       the same cycle. The plan counts half a bank pitch (292 um) there, and
+       R26 already read -0.13 ns on the tree.
+     - No fences in the grade (R27)
+     - sign-off setup on R28
+   * - G8 release sign-off tied to the grade
+     - moderate
+     - ``make signoff`` now builds the grade and returns the grade's
+       sign-off and checks in its exit status. If the grade ends at -0.2 ns
+       after its three attempts, which the plan accepts, the sign-off of an
+       unchanged release 1.0 exits non-zero, and it always waits for the
+       grade's whole flow first.
+     - Not taken: ``make signoff`` is to sign off every revision. A miss
+       that stands in ``signoff/pending`` leaves the run SIGNOFF OPEN, which
+       exits 0, so only an unlisted failure stops it
+     - ``make signoff`` (release record)
+   * - G9 copy flop count
+     - minor
+     - Each lane copies 10 and 10 bits of center and 4 bits of ring width,
+       which makes 192 flops in eight lanes rather than 168. The shared
+       second stage of the center also stays, for the tracker and the
+       record.
+     - Corrected in the specification: 192 copies, 168 flops more, since
+       the shared stage merges with one copy
+     - synthesis report of R28

@@ -140,15 +140,15 @@ The chip's clock owner needs these figures of the base layout (R22), read
 at the slow corner with the extracted parasitics. The ECO revision keeps the
 same trees.
 
-============================================== ===============================
-Figure                                         Value
-============================================== ===============================
-``clk_core`` insertion delay to its registers  1.850 to 2.449 ns, mean 2.096 ns
-``clk_cmd`` insertion delay to its registers   0.966 to 0.981 ns, mean 0.973 ns
-SRAM clock pins (``A_CLK``, ``B_CLK``)         1.563 to 1.740 ns
-SRAM clock lead over the read data registers   0.35 to 0.51 ns, held to 0.2 to 1.3 ns
-worst clock pin slew, slow and fast corners    0.225 and 0.132 ns
-============================================== ===============================
+============================================= ======================================
+Figure                                        Value
+============================================= ======================================
+``clk_core`` insertion delay to its registers 1.850 to 2.449 ns, mean 2.096 ns
+``clk_cmd`` insertion delay to its registers  0.966 to 0.981 ns, mean 0.973 ns
+SRAM clock pins (``A_CLK``, ``B_CLK``)        1.563 to 1.740 ns
+SRAM clock lead over the read data registers  0.35 to 0.51 ns, held to 0.2 to 1.3 ns
+worst clock pin slew, slow and fast corners   0.225 and 0.132 ns
+============================================= ======================================
 
 The port budgets count from the mean register arrival, so a chip that
 balances its clock to the block must aim at the mean, not at the clock pin.
@@ -200,13 +200,13 @@ Scan
 The block has full scan with thirteen chains. Chains 0 to 11 shift on
 ``clk_core`` and chain 12 on ``clk_cmd``.
 
-================ ============ ============== ==============
-Mode             ``scan_en``  ``scan_mode``  Clocks
-================ ============ ============== ==============
-functional       0            0              120 and 40 MHz
-shift            1            1              50 MHz
-capture          0            1              tester's
-================ ============ ============== ==============
+========== =========== ============= ==============
+Mode       ``scan_en`` ``scan_mode`` Clocks
+========== =========== ============= ==============
+functional 0           0             120 and 40 MHz
+shift      1           1             50 MHz
+capture    0           1             tester's
+========== =========== ============= ==============
 
 With ``scan_mode`` high every clock gate is open, both resets come straight
 from their pins and the SRAM enables are held off. The SRAMs are not scanned
@@ -278,3 +278,47 @@ The ECO's cells and nets are found by comparing the two final netlists.
 Its front-end layers differ from the base's only inside the kit's standard
 cells that it placed or resized, as the front-end comparison of R22 and
 R23 shows.
+
+135 MHz grade
+-------------
+
+The grade ``vdi_135`` is the same block for the faster readout mode:
+``clk_core`` at 135 MHz (7.407 ns), with the production stepping's 60 ps of
+hold uncertainty and 0.75 ns of maximum transition. Its ports, pin
+positions, outline, SRAM places, power grid and supply pins are those of
+the 120 MHz design, so the chip can take either view at the same place.
+``make handoff-135`` writes its views into build/handoff/g135, with the
+same files and manifest as the others.
+
+Its RTL is the 120 MHz RTL built with ``VDI_GRADE_MHZ`` defined as 135. The
+netlist differs inside: each lane has its own copy of the frame center,
+the tracker signs its addends a stage earlier, and the logic is mapped for
+speed. The scan chains hold 7,600 flops (12 chains of 617 or 618 on
+``clk_core`` and 190 on ``clk_cmd``), against 7,378, so the tester's
+patterns are the grade's own.
+
+============================================ ======================================
+Figure (R30, extracted parasitics)           Value
+============================================ ======================================
+``clk_core`` insertion delay, slow corner    up to 2.400 ns
+SRAM clock lead over the read data registers 0.76 to 1.06 ns, held to 0.4 to 2.0 ns
+worst clock pin slew, slow and fast corners  0.148 and 0.120 ns
+worst setup, mode ``func``, slow corner      +0.158 ns
+worst hold, mode ``func``, fast corner       +0.055 ns
+power on the bench workload at 135 MHz       120.83 mW
+============================================ ======================================
+
+=============================================== ============ ============================
+Ports, grade                                    Clock        Maximum delay outside
+=============================================== ============ ============================
+pixel lanes                                     ``clk_core`` 2.94 ns
+output stream, ``out_ready`` included           ``clk_core`` 3.34 ns
+command stream                                  ``clk_cmd``  12.5 ns
+``scan_en``, ``scan_mode``, chains 0 to 11      ``clk_core`` 40% of the period (2.96 ns)
+chain 12                                        ``clk_cmd``  40% of the period (10 ns)
+every port, mode ``shift``                      its clock    40% of the period (8 ns)
+=============================================== ============ ============================
+
+Every path from a reset pin, and every crossing, is bounded to 7 ns in the
+grade. The kit's extra DRC rules have not been run on the grade's layout,
+as for any release of a block over 10,000 cells.

@@ -621,6 +621,151 @@ placed anew. Its sign-off configuration includes the base's limits, reads the
 ECO constraints in both modes and holds the ports, pins, outline, clock tree
 and logic to the base layout.
 
+135 MHz grade
+-------------
+
+The grade ``vdi_135`` is a faster readout mode of the same chip. It takes
+1.08 Gpixel/s over the eight lanes, so ``clk_core`` runs at 135 MHz
+(7.407 ns), a frame still takes at most 8,892 cycles (about 15,180 frames/s)
+and the 700-cycle gap budget is unchanged. Function, ports, pin positions,
+the outline (5,385.12 x 790.02 um), the nine SRAMs, the grid and both scan
+and command clocks stay as in the 120 MHz design. The grade is a production
+part, so it is built to the production stepping's constraints from the
+start: 60 ps of hold uncertainty and a maximum transition of 0.75 ns.
+
+=============================================== ============ ============ ========
+Ports, mode ``func``                            Clock        External     Left
+=============================================== ============ ============ ========
+pixel lanes                                     ``clk_core`` 2.94 ns      4.22 ns
+output stream, ``out_ready`` included           ``clk_core`` 3.34 ns      3.82 ns
+command stream                                  ``clk_cmd``  12.5 ns      11.75 ns
+``scan_en``, ``scan_mode``, chains 0 to 11      ``clk_core`` 2.96 ns      4.19 ns
+=============================================== ============ ============ ========
+
+Crossings and the resets are bounded at 7 ns, below one core period, for the
+reasons given under Crossings and exceptions. Mode ``shift`` is that of the
+120 MHz design with the grade's hold uncertainty, transition and bound.
+
+The grade is the same RTL built with ``VDI_GRADE_MHZ`` defined as 135. Without
+the define the RTL elaborates to the 120 MHz netlist exactly, so release 1.0
+rebuilds unchanged. The grade differs in these points:
+
+- Each lane has its own copy of the frame center and ring width (below).
+- The tracker signs its x and y addends a stage earlier (below).
+- Synthesis maps with ABC's speed script instead of its area script (below).
+- The repair after routing sizes for 0.25 ns of setup margin, which
+  sign-off's maximum RC takes from the wire-heavy paths.
+- The die is kept at the 120 MHz outline rather than sized from the cells.
+- The SRAM clocks lead their pin registers by about 1.0 ns, and their taps
+  may lie up to 2,600 um away (below).
+
+Budgets at 7.407 ns
+~~~~~~~~~~~~~~~~~~~
+
+We timed the 120 MHz layout R22 with the grade's constraints at the slow
+corner with its extracted parasitics, without any repair (run R26 in *Runs*).
+Its worst slack is -0.47 ns, with 109 failing endpoints. The cases below
+cover every failing group, and each sets a budget for the grade.
+
+Read-modify-write loop
+  The derated SRAM access takes 6.91 ns at the slow corner (6.56 ns in the
+  Liberty tables) and leaves 0.50 ns of the period. The capturing scan flop
+  needs 0.35 ns of setup and the uncertainty takes 0.25 ns, so the read
+  capture needs 0.10 ns of lead with no wire at all. With the read buffer at
+  the pins (0.16 ns) and the derate on the unshared clock paths it needs
+  0.3 ns, and about 0.4 ns with sign-off's maximum RC. In R26 the pin
+  registers of lanes 3 and 4 sit 0.47 ns of wire behind their read buffers
+  and miss by 0.47 ns at a lead of 0.21 ns. The write stage (forward and
+  add, still one cycle) sets the upper end. ``B_DIN`` has a setup time of
+  -0.81 ns, so the path from the write-stage registers through the operand
+  select and the adder may take 7.97 ns less the lead. At the 120 MHz
+  synthesis target that path is 7.27 ns long in R26, 4.5 ns of it in a
+  ripple carry, which would cap the lead at 0.70 ns. The SRAM inputs' hold
+  sets another lower end: an address pin without a delay cell needs 0.55 ns
+  of lead at the slow corner, and the read data's hold at the pin register
+  allows up to about 2.2 ns (fast access 2.35 ns). We aim the tree at 1.0 ns
+  of lead and hold the built lead to a window of 0.4 to 2.0 ns, measured as
+  for the 120 MHz design. The upper end needs a write path of at most
+  5.97 ns, and less where ``B_DIN`` sees a slow edge (its setup is -0.63 ns
+  at 0.35 ns of slew), so the sign-off setup check at each SRAM stands
+  beside the window. The end lanes have no tree net early enough within
+  1,600 um, so the grade lets a tap lie up to 2,600 um away, with a repeater
+  every 800 um.
+
+Frame center and ring width
+  One register stage drives the center and ring width to every lane, at
+  both ends of the strip, into each lane's first offset and last divide
+  stage (-0.10 ns in R26, and the cause of the fence trial's loss in R21).
+  In the grade each lane loads its own second stage from the shared first
+  one, on the same edge, so the value and its timing are those of the
+  shared stage. Synthesis is told to keep the eight copies (192 flops).
+  The shared stage, which still feeds the tracker and the record, merges
+  with one of them, so the grade has 168 flops more. No multicycle path is
+  needed. The word index also reaches every lane's offset adders from one
+  register. It stays shared, because in free placement its paths were not
+  among the failing ones at placement or after the tree.
+
+Mask sum adder
+  In R26 the adder from ``member_sum`` into a mask's low 28 bits takes
+  6.6 ns (-0.37 ns), as a ripple carry behind a four-way fan-out. ABC's area
+  script, which the 120 MHz design uses, maps the adders' carry trees back
+  into ripple chains, and no script of the flow reads a delay target. The
+  grade maps with ABC's speed script. Timed without wires on the
+  synthesized netlists, this raises the write loop through S1 from +0.82
+  to +1.42 ns, and leaves no tracker, geometry or command path within
+  1.5 ns of failing, for 2.6% more cell area (run R27). The mask adder
+  itself gains little there (+1.29 to +1.37 ns), so its loss in R26 lies in
+  its wire and in the gated clock's skew, which placement must keep short.
+
+Tracker sums
+  The tracker adds or subtracts each member bin's sum into its x and y sums
+  by the half plane of its segment. In R26 the registered selects
+  (``right_half``, ``upper_half``) fanned out over the 29 bits ahead of the
+  adders (-0.25 ns), and in R29, routed with a setup margin, this was the
+  last failing path at sign-off (-0.037 ns). The grade takes the sign of
+  each axis's addend a stage earlier, from ``bin_sum`` and the segment, so
+  the sums take a plain add. The sums keep their values cycle for cycle.
+
+Combine gather
+  The combine unit's legs are registered in each lane (``bin_sum``) and
+  again at the pair adders (``quad_leg``), so one cycle covers half a bank
+  pitch of wire and the next the adder tree (-0.13 ns in R26). The speed
+  script covers the adder tree. The result SRAM's read into the
+  output stream (-0.17 ns) is a read capture like the lanes' and takes the
+  same lead.
+
+Placement
+  We tried the fences of R21 again with the copies in place (run R27):
+  each lane's registers and every gate whose loads all lie in that lane
+  along its bank's pin edge, the combine unit by the result SRAM, the
+  output stream and register file by the output pins and the command path
+  by the command pins, found by hierarchical name and load. Placed timing
+  was -1.05 ns (TNS -87.4 ns) against -0.40 ns (TNS -30.6 ns) for free
+  placement of the same netlist. The worst fenced path was the tracker's
+  divide, whose unfenced logic was squeezed between the fences. The grade
+  is therefore placed freely, like the 120 MHz design, and the lead and the
+  read buffers at the pins carry the read captures.
+
+We judge the grade at placement: the placed timing at the slow corner, with
+scan flops, clock gates, derate and uncertainty, must come within 5% of the
+period (-0.37 ns) before the flow goes on, leaving out the read captures,
+which only the tree's lead carries. If 135 MHz is still missed after three
+different, well-founded attempts, the best figure and its cause are listed
+and the release goes on with that figure.
+
+The grade keeps the die, so its utilization at the floorplan follows its
+cells. It must stay at or below 54%, two points over the 120 MHz plan, to
+keep the routing headroom in which the 120 MHz layout routed without
+overflow.
+
+As built (R30), the grade's starting utilization is 53.04%, the SRAM clocks
+lead their read data registers by 0.76 to 1.06 ns, the latest register
+leaf is at 2.400 ns, and sign-off reads +0.158 ns of setup and +0.055 ns of
+hold at the fast corner in mode ``func``. It took three builds: the flow
+as planned (-0.100 ns at sign-off, R28), the repair after routing with a
+0.25 ns setup margin (-0.037 ns, R29) and the tracker's addends signed a
+stage earlier (R30).
+
 Verification plan
 -----------------
 

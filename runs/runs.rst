@@ -49,6 +49,20 @@ R24   clean rebuild, sign-off  6117da6  4            +0.240     0          +0.04
 R24e  ECO, clean rebuild       6117da6  4            +0.256     0          +0.028     0        0     0.919        *Release 1.0*
 R25   release run, base        6117da6  4            +0.240     0          +0.048     0        0     0.919        *Release 1.0*
 R25e  release run, ECO         6117da6  4            +0.256     0          +0.028     0        0     0.919        *Release 1.0*
+R26   R22 timed at 7.407 ns     d05b0bd  4            -0.474     -16.88     n/a        n/a      n/a   0.919        *135 MHz grade*
+R27   fence trial, placement   n/a      4            -1.05      -87.39     n/a        n/a      n/a   n/a          *135 MHz grade*
+R27   free trial, placement    n/a      4            -0.40      -30.63     n/a        n/a      n/a   n/a          *135 MHz grade*
+R28   placement                beceb32  4            -0.40      -31.97     n/a        n/a      n/a   n/a          *135 MHz grade*
+R28   clock tree               beceb32  4            +0.140     0          +0.060     n/a      n/a   n/a          *135 MHz grade*
+R28   global route             beceb32  4            -0.119     -0.172     +0.060     0        n/a   n/a          *135 MHz grade*
+R28   sign-off, timing         beceb32  4            -0.100     -0.223     +0.034     0        n/a   n/a          *135 MHz grade*
+R29   sign-off, whole          77f0c0a  4            -0.037     -0.049     +0.033     0        0     0.985        *135 MHz grade*
+R30   placement                74f9b73  4            -0.43      -30.25     n/a        n/a      n/a   n/a          *135 MHz grade*
+R30   clock tree               74f9b73  4            +0.195     0          +0.060     n/a      n/a   n/a          *135 MHz grade*
+R30   global route             74f9b73  4            -0.087     -0.163     +0.060     0        n/a   n/a          *135 MHz grade*
+R30   repaired route (flow)    74f9b73  4            +0.344     0          +0.048     0        0     0.984        *135 MHz grade*
+R30   sign-off, whole          74f9b73  4            +0.158     0          +0.055     0        0     0.984        *135 MHz grade*
+R31   rebuild of R22 and R23   77f0c0a  4            +0.452     0          +0.050     0        0     0.919        *135 MHz grade*
 ===== ======================== ======== ============ ========== ========== ========== ======== ===== ============ ===========================
 
 Hold in R03 and R05 is the worst at slow with ideal clocks, all at SRAM
@@ -110,3 +124,14 @@ signoff`` on a clean clone of 6117da6, which rebuilt both layouts (their
 DEF and netlists are byte for byte those of R22 and R23) and ran both whole
 sign-offs and every own check.
 
+
+R26 to R31 belong to the 135 MHz grade and are timed at 7.407 ns with 60 ps
+of hold uncertainty. R26 is an analysis of R22's database with the grade's
+constraints, without repair. R27 are trials on the grade's RTL, built from
+files that were changed before they were committed (area script, with and
+without fences); they were stopped after the tree. R28 to R30 are the
+grade's flow, whose rows up to global route are the flow's own view; R29
+repeats R28 from detailed routing with a setup margin in the repair, and
+R30 is the grade's layout, with ``--record``. R31 rebuilt the 120 MHz base
+and ECO from these files in scratch variants: DEF and netlists are byte for
+byte those of R22 and R23, and its row repeats R22's flow figures.

@@ -1,12 +1,12 @@
 #!/bin/sh
-# usage: floorplan_targets.tcl FLOORPLAN_ODB [UTILIZATION_PCT] \
+# usage: floorplan_targets.tcl FLOORPLAN_ODB [UTILIZATION_PCT [KEPT_DIE_WxH]] \
 export CHECK_ARGS="$*"; exec openroad -exit -no_init -no_splash "$0"
 
 set check floorplan_targets
 source [file join [file dirname [info script]] timing_setup.tcl]
 
-set arguments [check_arguments "FLOORPLAN_ODB \[UTILIZATION_PCT\]" 1 2]
-lassign $arguments odb target
+set arguments [check_arguments "FLOORPLAN_ODB \[UTILIZATION_PCT \[KEPT_DIE_WxH\]\]" 1 3]
+lassign $arguments odb target kept_die
 if {$target eq ""} {
     set target 52
 }
@@ -73,9 +73,26 @@ set core_area [expr {$width * $height}]
 set utilization [expr {100.0 * ($cell_area + $sram_area) / $core_area}]
 puts [format "cells %d, %.0f um2" $cells $cell_area]
 puts [format "SRAMs %d, %.0f um2" $srams $sram_area]
-puts [format "core %.0f um2, utilization %.2f%% (target %s%% +-1)" $core_area $utilization $target]
-if {abs($utilization - $target) > 1.0} {
-    lappend failures [format "utilization %.2f%%, target %s%% +-1" $utilization $target]
+# A kept die fixes the outline, so the utilization then follows the cells
+# and is held only below its target.
+if {$kept_die ne ""} {
+    if {![regexp {^([0-9.]+)x([0-9.]+)$} $kept_die -> kept_width kept_height]} {
+        fail "kept die '$kept_die' is not WIDTHxHEIGHT in um"
+    }
+    lassign [size $die] die_width die_height
+    if {abs($die_width - $kept_width) > 0.005 || abs($die_height - $kept_height) > 0.005} {
+        lappend failures [format "die %.2f x %.2f um, kept %s x %s um" $die_width $die_height $kept_width $kept_height]
+    }
+    puts [format "core %.0f um2, utilization %.2f%% (at most %s%%, die kept at %s um)" $core_area $utilization \
+        $target $kept_die]
+    if {$utilization > $target} {
+        lappend failures [format "utilization %.2f%%, at most %s%%" $utilization $target]
+    }
+} else {
+    puts [format "core %.0f um2, utilization %.2f%% (target %s%% +-1)" $core_area $utilization $target]
+    if {abs($utilization - $target) > 1.0} {
+        lappend failures [format "utilization %.2f%%, target %s%% +-1" $utilization $target]
+    }
 }
 
 # VERDICT
