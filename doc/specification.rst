@@ -665,7 +665,9 @@ Budgets at 7.407 ns
 We timed the 120 MHz layout R22 with the grade's constraints at the slow
 corner with its extracted parasitics, without any repair (run R26 in *Runs*).
 Its worst slack is -0.47 ns, with 109 failing endpoints. The cases below
-cover every failing group, and each sets a budget for the grade.
+set the grade's budgets. The other failing groups, the command decode into
+the register file (-0.15 ns) and the stray counter (-0.08 ns), are plain
+logic that the speed script and the flow's repair cover.
 
 Read-modify-write loop
   The derated SRAM access takes 6.91 ns at the slow corner (6.56 ns in the
@@ -713,7 +715,7 @@ Mask sum adder
   grade maps with ABC's speed script. Timed without wires on the
   synthesized netlists, this raises the write loop through S1 from +0.82
   to +1.42 ns, and leaves no tracker, geometry or command path within
-  1.5 ns of failing, for 2.6% more cell area (run R27). The mask adder
+  1.5 ns of failing, for 2.6% more area, SRAMs included (run R27). The mask adder
   itself gains little there (+1.29 to +1.37 ns), so its loss in R26 lies in
   its wire and in the gated clock's skew, which placement must keep short.
 
