@@ -200,6 +200,11 @@ through all 13 chains (7,600 flops) and the strict antenna deck
 ``runs/r30_hold_slow.txt``, the layout in ``runs/layout_grade_135.png`` and
 each lane's registers in ``runs/layout_grade_135_lanes.png``.
 
+``make handoff-135`` wrote the grade's views from R30 with a clean tree
+(manifest commit 5859a25), the same 17 files as the others. Their timing
+reports, at the nominal RC of the SPEF, read +0.344 ns of setup at slow and
++0.056 ns of hold at fast in mode ``func``.
+
 The 120 MHz revisions unchanged (R31)
 -------------------------------------
 

@@ -63,6 +63,7 @@ R30   global route             74f9b73  4            -0.087     -0.163     +0.06
 R30   repaired route (flow)    74f9b73  4            +0.344     0          +0.048     0        0     0.984        *135 MHz grade*
 R30   sign-off, whole          74f9b73  4            +0.158     0          +0.055     0        0     0.984        *135 MHz grade*
 R31   rebuild of R22 and R23   77f0c0a  4            +0.452     0          +0.050     0        0     0.919        *135 MHz grade*
+R32   release run, grade      5859a25  4            +0.158     0          +0.055     0        0     0.984        *135 MHz grade*
 ===== ======================== ======== ============ ========== ========== ========== ======== ===== ============ ===========================
 
 Hold in R03 and R05 is the worst at slow with ideal clocks, all at SRAM
@@ -132,6 +133,8 @@ files that were changed before they were committed (area script, with and
 without fences); they were stopped after the tree. R28 to R30 are the
 grade's flow, whose rows up to global route are the flow's own view; R29
 repeats R28 from detailed routing with a setup margin in the repair, and
-R30 is the grade's layout, with ``--record``. R31 rebuilt the 120 MHz base
+R30 is the grade's layout, with ``--record``, and R32 is its ``--release``
+run: SIGNOFF FAIL with 30 checks passed and the open fault failed, since a
+release run fails on an open item. R31 rebuilt the 120 MHz base
 and ECO from these files in scratch variants: DEF and netlists are byte for
 byte those of R22 and R23, and its row repeats R22's flow figures.

@@ -28,8 +28,10 @@ SIGNOFF OPEN, every check passed but one each, and each miss stands in
   meets a CENTER write on the cycle of word 0 only at the 120 MHz period.
   The grade meets timing at 7.407 ns and passes its mutants.
 
-Release 1.0 is commit 6117da6, and its record is *Release 1.0*
-(`runs/release.rst`). The 120 MHz revisions have not changed: rebuilt from
+The grade's `--release` run (R32, on commit 5859a25) ends SIGNOFF FAIL
+with 30 checks passed and that fault failed, since a release run fails on
+any open item. Release 1.0 is commit 6117da6, and its record is *Release
+1.0* (`runs/release.rst`). The 120 MHz revisions have not changed: rebuilt from
 this release's files (R31), their DEF and netlists are byte for byte those
 of R22 and R23. The grade's runs R26 to R30 are recorded in *135 MHz grade*
 (`runs/grade_135.rst`).
