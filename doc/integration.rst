@@ -53,6 +53,10 @@ revision's views, the engineering run the base's.
 
 The block is not signed off. The README gives its state.
 
+Both released layouts, R22 and R23, are clean under every DRC rule of the
+kit, its extra decks and latch-up deck included (runs R22L and R23L), with
+the density rules aside.
+
 Metal fill and density
 ----------------------
 

@@ -49,7 +49,7 @@ R24   clean rebuild, sign-off  6117da6  4            +0.240     0          +0.04
 R24e  ECO, clean rebuild       6117da6  4            +0.256     0          +0.028     0        0     0.919        *Release 1.0*
 R25   release run, base        6117da6  4            +0.240     0          +0.048     0        0     0.919        *Release 1.0*
 R25e  release run, ECO         6117da6  4            +0.256     0          +0.028     0        0     0.919        *Release 1.0*
-R26   R22 timed at 7.407 ns     d05b0bd  4            -0.474     -16.88     n/a        n/a      n/a   0.919        *135 MHz grade*
+R26   R22 timed at 7.407 ns    d05b0bd  4            -0.474     -16.88     n/a        n/a      n/a   0.919        *135 MHz grade*
 R27   fence trial, placement   n/a      4            -1.05      -87.39     n/a        n/a      n/a   n/a          *135 MHz grade*
 R27   free trial, placement    n/a      4            -0.40      -30.63     n/a        n/a      n/a   n/a          *135 MHz grade*
 R28   placement                beceb32  4            -0.40      -31.97     n/a        n/a      n/a   n/a          *135 MHz grade*
@@ -63,7 +63,9 @@ R30   global route             74f9b73  4            -0.087     -0.163     +0.06
 R30   repaired route (flow)    74f9b73  4            +0.344     0          +0.048     0        0     0.984        *135 MHz grade*
 R30   sign-off, whole          74f9b73  4            +0.158     0          +0.055     0        0     0.984        *135 MHz grade*
 R31   rebuild of R22 and R23   77f0c0a  4            +0.452     0          +0.050     0        0     0.919        *135 MHz grade*
-R32   release run, grade      5859a25  4            +0.158     0          +0.055     0        0     0.984        *135 MHz grade*
+R32   release run, grade       5859a25  4            +0.158     0          +0.055     0        0     0.984        *135 MHz grade*
+R22L  extra DRC rules on R22   8ab060f  4            n/a        n/a        n/a        n/a      0     0.919        *Extra DRC rules on the released layouts*
+R23L  extra DRC rules on R23   8ab060f  4            n/a        n/a        n/a        n/a      0     0.919        *Extra DRC rules on the released layouts*
 ===== ======================== ======== ============ ========== ========== ========== ======== ===== ============ ===========================
 
 Hold in R03 and R05 is the worst at slow with ideal clocks, all at SRAM
@@ -138,3 +140,7 @@ run: SIGNOFF FAIL with 30 checks passed and the open fault failed, since a
 release run fails on an open item. R31 rebuilt the 120 MHz base
 and ECO from these files in scratch variants: DEF and netlists are byte for
 byte those of R22 and R23, and its row repeats R22's flow figures.
+
+R22L and R23L ran the sign-off tool's drc check alone, with every extra
+rule of the kit, on the databases of R22 and R23. Both pass, the latch-up
+deck included, which had never ended on these layouts before.

@@ -66,7 +66,7 @@ check scripts on those layouts, unless the row names another run.
 | power on the workload | none | 104.37 mW | 104.37 mW | 120.83 mW | sign-off |
 | wire length | none | 2,480,180 um | 2,481,700 um | 2,590,799 um | sign-off |
 | kit DRC deck, main rules | no marker | none | none | none | sign-off |
-| kit DRC deck, extra rules | no marker (left out at a release over 10,000 cells) | main and extra decks 0, 1, 2, 3 and 5: none; latch-up deck: see below | same as the base | not run | R22L, R23L |
+| kit DRC deck, extra rules | no marker (left out at a release over 10,000 cells) | none, latch-up deck included (R22L, 17,254 s) | none, latch-up deck included (R23L, 16,737 s) | not run | extra-rule runs R22L, R23L |
 | antennas | kit rules; strict deck up to 220 | kit rules met; strict deck 200.5 worst | kit rules met; strict deck 200.5 worst | kit rules met; strict deck marks no gate | sign-off, own script |
 | LVS | clean | clean (SRAMs as black boxes) | clean | clean | sign-off |
 | gate-level bench, coverage | every run; 90% | 24 of 24; lines 99.76%, branches 99.70% (R13b, same RTL and bench) | 24 of 24 | 24 of 24; lines 99.76%, branches 99.70% | sign-off |
@@ -137,6 +137,9 @@ Closed:
   specification describes the free placement as built;
 - hand-off views of both revisions with `make handoff` and
   `make handoff-eco`, each with a manifest;
+- every DRC rule of the kit, the extra decks and the latch-up deck
+  included, on both released layouts: no marker on R22 and R23 (R22L,
+  R23L, *Extra DRC rules on the released layouts*, `runs/extra_drc.rst`);
 - the 135 MHz grade `vdi_135` (R30): its budgets in the specification,
   nine review findings (G1 to G9) each with what covers it, setup and hold
   met at every corner in both modes with 60 ps of hold uncertainty and
@@ -151,10 +154,8 @@ Open:
 - the grade's planted fault `center_write_at_word0`, which the locked
   testbench cannot reach at 7.407 ns (`signoff/pending`);
 - the kit's extra DRC rules are left out of every configuration, as at a
-  release of a block over 10,000 cells. On R22 and R23 the main rules and
-  the extra decks 0, 1, 2, 3 and 5 found no marker (R22L, R23L, *Extra DRC
-  rules on the released layouts*); the latch-up deck is given there. They
-  have not been run on the grade's layout;
+  release of a block over 10,000 cells. They have not been run on the
+  grade's layout;
 - the kit's density rules have not been run: the block has filler cells
   and no metal fill, which the chip's fill step must add;
 - the IR feed points are assumed until the chip's TopMetal2 grid is fixed,
