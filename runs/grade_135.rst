@@ -200,6 +200,10 @@ through all 13 chains (7,600 flops) and the strict antenna deck
 ``runs/r30_hold_slow.txt``, the layout in ``runs/layout_grade_135.png`` and
 each lane's registers in ``runs/layout_grade_135_lanes.png``.
 
+``make grade`` in a clean clone of commit 5859a25 (R33) rebuilt R30 in 51
+minutes at 8 threads: the DEF and the final netlist are byte for byte
+R30's, and the GDS differs only in its header's date.
+
 ``make handoff-135`` wrote the grade's views from R30 with a clean tree
 (manifest commit 5859a25), the same 17 files as the others. Their timing
 reports, at the nominal RC of the SPEF, read +0.344 ns of setup at slow and

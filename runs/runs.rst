@@ -66,6 +66,7 @@ R31   rebuild of R22 and R23   77f0c0a  4            +0.452     0          +0.05
 R32   release run, grade       5859a25  4            +0.158     0          +0.055     0        0     0.984        *135 MHz grade*
 R22L  extra DRC rules on R22   8ab060f  4            n/a        n/a        n/a        n/a      0     0.919        *Extra DRC rules on the released layouts*
 R23L  extra DRC rules on R23   8ab060f  4            n/a        n/a        n/a        n/a      0     0.919        *Extra DRC rules on the released layouts*
+R33   clean clone, make grade  5859a25  4            +0.344     0          +0.048     0        0     0.984        *135 MHz grade*
 ===== ======================== ======== ============ ========== ========== ========== ======== ===== ============ ===========================
 
 Hold in R03 and R05 is the worst at slow with ideal clocks, all at SRAM
@@ -144,3 +145,9 @@ byte those of R22 and R23, and its row repeats R22's flow figures.
 R22L and R23L ran the sign-off tool's drc check alone, with every extra
 rule of the kit, on the databases of R22 and R23. Both pass, the latch-up
 deck included, which had never ended on these layouts before.
+
+R33 is ``make grade`` in a clean clone of commit 5859a25, at the default 8
+threads, in 51 minutes. Its DEF and final netlist are byte for byte those
+of R30, which was built in a scratch variant and then renamed to ``g135``;
+the GDS differs only in its header's date. Its row repeats R30's flow
+figures.

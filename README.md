@@ -38,7 +38,9 @@ of R22 and R23. The grade's runs R26 to R30 are recorded in *135 MHz grade*
 
 The base layout is R22, built by the flow of commit eedebad from the RTL
 frozen at commit c0fdb0c, and the ECO revision is R23 on the R22 database.
-The grade is R30, built by the flow and RTL of commit 74f9b73. Every figure
+The grade is R30, built by the flow and RTL of commit 74f9b73; `make grade`
+in a clean clone of commit 5859a25 (R33) rebuilds it with the same DEF and
+netlist in 51 minutes. Every figure
 below comes from the whole sign-off runs R22, R23 and R30 or from the own
 check scripts on those layouts, unless the row names another run.
 `runs/signoff.csv` holds the recorded sign-off figures of all three.
