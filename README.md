@@ -33,8 +33,10 @@ with 30 checks passed and that fault failed, since a release run fails on
 any open item. Release 1.0 is commit 6117da6, and its record is *Release
 1.0* (`runs/release.rst`). The 120 MHz revisions have not changed: rebuilt from
 this release's files (R31), their DEF and netlists are byte for byte those
-of R22 and R23. The grade's runs R26 to R30 are recorded in *135 MHz grade*
-(`runs/grade_135.rst`).
+of R22 and R23. The grade's runs R26 to R33 are recorded in *135 MHz grade*
+(`runs/grade_135.rst`). A whole `make signoff` of release 1.1, which builds
+and signs off all three revisions in one go, has not been run yet: its
+parts were run one by one (R22, R23, R30, R31, R33 and the own checks).
 
 The base layout is R22, built by the flow of commit eedebad from the RTL
 frozen at commit c0fdb0c, and the ECO revision is R23 on the R22 database.
